@@ -1,0 +1,143 @@
+==========================
+Shebelle-CVA design review
+==========================
+
+The plan was reviewed against the requirements before design work, and the
+table keeps the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At a strip boundary rows 2 and 3 of the next strip (512 cycles of vin)
+       could only be written after the last window of the strip was built,
+       while the builder led compute by one window. Compute idled 324 cycles or
+       more a strip, 131 cycles a block at R = 6.
+     - medium
+     - Rows 0 and 1 of the next strip enter the free buffers during the last
+       window row, a window-buffer pair holds four windows and a build starts
+       as soon as its columns have arrived. The specification gives the
+       boundary schedule.
+     - workload, cycles_per_block over two strips
+   * - R2
+     - The fakeram_256x128 model of the kit ORs each write into the old word
+       and fakeram7_64x256 is a stub, so the first window read X and a second
+       weight load returned the OR of both sets.
+     - medium
+     - Behavioural models of both macros written for the project are used in
+       simulation and named in the sign-off configuration.
+     - weights, two sets in turn and R = 8 so that all six line buffers are
+       rewritten
+   * - R3
+     - A write in the first hclk cycle after hresetn completed OKAY without
+       effect, because a reset synchronizer still held the slave in reset.
+     - high
+     - hresetn is a synchronous reset of the hclk domain with the AHB input
+       budget. rst_n keeps its synchronizer.
+     - registers, reset_ahb, and reset_compute for vin, wgt and vout after
+       rst_n
+   * - R4
+     - Without a pending state a STATUS read right after START showed idle, and
+       a configuration write right after START could reach the running layer
+       whole or in part.
+     - high
+     - START copies the configuration into a shadow and sets a pending bit,
+       BUSY includes pending and a START while pending gets ERROR.
+     - registers
+   * - R5
+     - A clock gate opened only by its enable did not clock its registers
+       during the synchronous reset. FIFO pointers stayed X at power-up and
+       stale words survived a reset in mid-traffic.
+     - high
+     - Clock gates also open while the reset of their domain is asserted, with
+       scan_en on their test enable.
+     - reset_compute, reset_both, four-state simulation after reset
+   * - R6
+     - With rst_n held, START completed OKAY with nothing running behind it,
+       and an rst_n in mid-strip looked like a normal end to the hclk side.
+     - medium
+     - The reset state of each domain is synchronized into the other. START
+       gets ERROR during the compute reset, and ABORTED is set in place of
+       DONE.
+     - reset_compute, reset_ahb
+   * - R7
+     - The tile reset lagged that of the top by two registers. After a
+       minimum-length rst_n a stale share entered the freshly reset output
+       stage as byte 0 and shifted all later words.
+     - medium
+     - The synchronized rst_n is stretched past its release, long enough to
+       cover the reset lag and output latency of the tile.
+     - reset_compute
+   * - R8
+     - The tile outline was drawn at its cell area (100 x 45 um for about 4,500
+       um2), which left no room for 58% utilization.
+     - high
+     - The outline is the cell area divided by 0.58, derived again after trial
+       synthesis.
+     - floorplan check (scripts/check_floorplan.py)
+   * - R9
+     - With the corrected tile, a row of four 2.2:1 tiles and their channels
+       needed about 510 um against a 490 um die at 46% and 1.3:1.
+     - high
+     - The die width is derived from the tile row, with channels as narrow as
+       routing allows. Aspect ratios may move within 10% and utilizations
+       within one point.
+     - floorplan check (scripts/check_floorplan.py)
+   * - R10
+     - About 3,000 SRAM inputs need 50 ps of hold against about 30 ps of
+       clock-to-output, up to five delay cells each if the SRAMs sat on a
+       separate tree.
+     - medium
+     - SRAM clock pins join the register tree, hold repair may use HB delay
+       cells and about 3,000 hold cells are counted in the top.
+     - hold at FF in the first full pass
+   * - R11
+     - About 310 M6 tracks cross the keep-out against some 760 wires of
+       broadcast, shares and weight writes.
+     - low
+     - The buses pass north and south of the keep-out, and the bank bands keep
+       corridors of about 20 um free of macros on each side of its column.
+     - global-route congestion map of the top, floorplan check
+       (scripts/check_floorplan.py)
+   * - R12
+     - hresetn in the cycle in which clk captured the shadow cleared it under
+       the capture, and a second START before the acknowledge rewrote it. A
+       layer could start with a mixture of old and reset values, which RTL
+       simulation does not show.
+     - high
+     - The shadow is excluded from hresetn and loaded only when no handshake is
+       open. A START while a request is pending gets ERROR.
+     - reset_sweep with hresetn at several offsets, registers
+   * - R13
+     - The IR analysis of the top loaded the mesh with the 58 mW of the SRAMs
+       only, because a tile abstract carries no current. At 20 mW a tile and 17
+       mW of top cells the mesh carries 235 mW, not 75 mW, and a reported 1.2%
+       drop is about 3.8%.
+     - high
+     - The power of each tile from the sustained workload is applied at its M6
+       supply pins in the analysis of the top, and the run fails when a tile
+       has no value.
+     - top IR run
+   * - R14
+     - rst_n after clk had acknowledged a START, but before hclk dropped the
+       request, left the request high. After the reset clk started the layer
+       again and took mid-strip vin words as row 0.
+     - high
+     - A compute reset cancels the request and the pending bit in hclk, the
+       stretch covers that round trip and clk accepts a request only after it
+       has seen the request low.
+     - reset_sweep
+   * - R15
+     - The memory table gave a window-buffer pair one window (16 of 64 words)
+       while the strip boundary needs four. With one window a pair compute
+       idles 192 cycles a strip, about 130 cycles a block at R = 6.
+     - medium
+     - A pair holds four windows and uses all 64 words, and the pairs may swap
+       after any whole window.
+     - workload, cycles_per_block over two strips

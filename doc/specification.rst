@@ -1,0 +1,762 @@
+==========================
+Shebelle-CVA specification
+==========================
+
+Shebelle-CVA applies one 3x3x3 convolution layer to a 16-channel INT8 cost
+volume with the Winograd F(2x2x2, 3x3x3) algorithm. It is an ASAP7 hard macro
+built from a top level (``cva_top``) and eight identical hardened tiles
+(``cva_tile``). The top keeps a rolling set of input planes, builds 4x4x4
+windows and broadcasts one window channel a cycle to the tiles. Each tile owns
+8 of the 64 Winograd positions. It transforms them, multiplies them by INT8
+Winograd-domain weights from a dedicated bank and accumulates over the input
+channels. The top adds the eight partial results, applies bias, a rounding
+shift, optional ReLU and saturation, and streams out INT8 voxels. One 2x2x2
+output block in all 16 output channels is produced per 128 clk cycles.
+
+Ports, registers and stream formats are given in the Shebelle-CVA interface
+document.
+
+
+Function
+========
+
+Strip format
+------------
+
+A layer consists of STRIPS strips, with STRIPS from 1 to 255. A strip is 16
+columns (x) by 16 disparities (d) by R rows (y) in 16 input channels, with R
+even and 6 <= R <= 254. The strip arrives plane by plane in y, a plane being
+all columns, disparities and channels of one row. Strips follow each other in
+the input stream without a gap.
+
+Only the valid convolution is computed. A strip gives 14 x 14 x (R - 2) output
+voxels in each of 16 output channels, one 2x2x2 block for each 4x4x4 input
+window at stride 2. The windows of a strip are visited with y0 = 0, 2, ..., R -
+4 as the outer loop, x0 = 0, 2, ..., 12 in the middle and d0 = 0, 2, ..., 12 as
+the inner loop. A window row therefore has 49 windows and a strip has 49 (R -
+2) / 2.
+
+Arithmetic
+----------
+
+Inside a window, voxel n = 16a + 4b + e with a = y - y0, b = x - x0 and e = d -
+d0. Winograd position m = 16i + 4j + k, where i, j and k run along y, x and d.
+The F(2,3) matrices are::
+
+   BT = [[1, 0, -1, 0], [0, 1, 1, 0], [0, -1, 1, 0], [0, 1, 0, -1]]
+   AT = [[1, 1, 1, 0], [0, 1, -1, -1]]
+
+For input channel c and output channel o the engine computes::
+
+   V_c[i,j,k] = sum over a,b,e of BT[i][a] * BT[j][b] * BT[k][e] * win_c[a,b,e]
+   M_o[m]     = sum over c of U[o][c][m] * V_c[m]
+   Y_o[u,v,w] = sum over i,j,k of AT[u][i] * AT[v][j] * AT[w][k] * M_o[i,j,k]
+   out        = sat8(relu(rhu(Y_o[u,v,w] + bias_o, SHIFT)))
+
+Here u, v and w are the output offsets along y, x and d, and U holds the INT8
+Winograd-domain weights supplied by software. bias_o is a signed 16-bit value
+and SHIFT is 0 to 31. The rounding shift is rhu(z, 0) = z and rhu(z, s) =
+floor((z + 2^(s-1)) / 2^s) for s >= 1, which rounds half up for negative values
+as well. With RELU = 1 a negative value is replaced by 0. sat8 clamps to -128
+to 127. The arithmetic is exact at all stages, with the widths below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 30 25
+
+   * - Quantity
+     - Range
+     - Signed width (bits)
+   * - input voxel, weight
+     - -128 to 127
+     - 8
+   * - transformed voxel V
+     - -1024 to 1020
+     - 11
+   * - product
+     - magnitude at most 2^17
+     - 19
+   * - accumulator over 16 input channels
+     - magnitude at most 2^21
+     - 23
+   * - tile share over 8 positions
+     - magnitude at most 2^24
+     - 26
+   * - Y, sum of eight shares
+     - magnitude below 2^26
+     - 27
+   * - Y plus bias
+     -
+     - 28
+   * - rounding add
+     -
+     - 33
+
+Distribution over the tiles
+---------------------------
+
+Tile t has tile_index = t, with p = t[2], q = t[1] and r = t[0]. It owns the
+positions (i, j, k) with i in {2p, 2p+1}, j in {2q, 2q+1} and k in {2r, 2r+1}.
+Its local position index is l = 4 li + 2 lj + lk, where i = 2p + li, j = 2q +
+lj and k = 2r + lk. Along each axis the lower half of the positions uses BT
+rows 0 and 1 (d0 - d2, d1 + d2) and the upper half rows 2 and 3 (d2 - d1, d1 -
+d3). The matching bit of tile_index selects the rows, so one netlist serves all
+eight tiles.
+
+A tile computes COLUMNS = 2 output channels at a time, channels 2g and 2g + 1
+of output group g (g = 0 to 7). The parameter keeps its default in the top. MAC
+unit (l, col) multiplies V_c at local position l by byte 8 col + l of the
+weight word of the tile, so that one 128-bit bank word feeds all 16 units.
+After the 16 input channels of a group the tile forms 16 shares, numbered s = 8
+col + v with v = 4u + 2vv + w::
+
+   share_t[s] = sum over the tile's 8 positions of
+                AT[u][i] * AT[vv][j] * AT[w][k] * acc[l][col]
+
+The top adds share_0[s] to share_7[s] to obtain Y_o[u, vv, w] for o = 2g + (s
+>> 3). A group takes 16 cycles, one input channel a cycle, and the eight groups
+of a window take 128 cycles, which sets the throughput. Three columns would
+need a 192-bit weight word each cycle, more than one 256x128 bank can supply.
+
+
+Units
+=====
+
+SRAMs, clock gates and synchronizers are instantiated only through their
+wrappers. ``cva_clock_gate`` wraps ICGx1_ASAP7_75t_L with the enable ORed with
+the reset of the domain on ENA and scan_en on SE, so that gated registers are
+clocked while their synchronous reset is asserted. Wide register banks with a
+common enable are gated, and single-bit control flops are not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 27 65
+
+   * - Level
+     - Module
+     - Function
+   * - top
+     - cva_ahb_regs
+     - AHB-Lite slave on hclk with the configuration and status registers and
+       the interrupt
+   * - top
+     - cva_cdc
+     - Shadow configuration, request and acknowledge handshake, pending bit,
+       return of busy and reset state to hclk, DONE and ABORTED decision
+   * - top
+     - cva_reset_ctrl
+     - Synchronizes and stretches rst_n into the compute reset rst_c and the
+       registered tile reset
+   * - top
+     - cva_weight_loader
+     - Packs two wgt words into one 128-bit bank word and writes the banks
+       during a LOAD
+   * - top
+     - cva_weight_banks
+     - Eight weight banks, bank t driving wt_data of tile t
+   * - top
+     - cva_line_buffer
+     - Six plane buffers written from vin, with the plane ring and its release
+       rule
+   * - top
+     - cva_window_builder
+     - Reads four words of one channel from four planes, selects four
+       disparities and writes one 512-bit window channel
+   * - top
+     - cva_window_buffer
+     - Two pairs of 64x256 macros, one read by compute while the builder fills
+       the other
+   * - top
+     - cva_sequencer
+     - Issues groups, holds the output credits and launches the window-buffer
+       and weight-bank read addresses
+   * - top
+     - cva_broadcast
+     - Registered fan-out of the window channel and its flags, one copy for
+       tiles 0, 1, 4 and 5 and one for tiles 2, 3, 6 and 7
+   * - top
+     - cva_share_adder
+     - Registers the eight shares on arrival and adds them in a two-stage tree
+   * - top
+     - cva_output_stage
+     - Bias, rounding shift, ReLU, saturation, byte packing, output FIFO and
+       the vout stream
+   * - top
+     - cva_sram_256x128, cva_sram_64x256
+     - SRAM wrappers, macro instance u_macro
+   * - both
+     - cva_clock_gate, cva_sync
+     - Clock-gate wrapper and two-flop synchronizer
+   * - tile
+     - cva_tile
+     - Port registers on all inputs and outputs, internal reset
+   * - tile
+     - cva_input_transform
+     - The 8 owned positions from the 64 window voxels, in two stages
+   * - tile
+     - cva_mac
+     - 11 x 8 multiply in two stages and a 23-bit accumulate, 16 instances
+   * - tile
+     - cva_share_unit
+     - Copies the 16 accumulators at the last channel of a group and sends one
+       share a cycle
+
+
+Pipeline
+========
+
+The table counts clk edges from the sequencer launching the window-buffer
+address of one channel (edge 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Edge
+     - Stage
+     - Place
+   * - 0
+     - sequencer launches the window-buffer address of channel c, group g
+     - spine centre
+   * - 1
+     - window-buffer pair samples the address
+     - spine centre
+   * - 2
+     - window data register
+     - beside the keep-out
+   * - 3
+     - broadcast register, one copy for each half of the spine
+     - west and east halves
+   * - 4
+     - tile bc port register, and the sequencer launches the weight-bank
+       address 128 WSET + 16g + c
+     - tile, spine
+   * - 5
+     - input transform, first stage, and the weight banks sample the address
+     - tile, spine
+   * - 6
+     - input transform, second stage, and the tile wt port register
+     - tile
+   * - 7, 8
+     - multiply
+     - tile
+   * - 9
+     - accumulate, a single-cycle loop of 23 bits
+     - tile
+
+The requirement allows at most 10 edges from a window-buffer read to the
+accumulators. The read is sampled at edge 1 and accumulated at edge 9, so one
+edge is spare. It is kept for the floorplan and not used by the RTL. The bank
+output drives wt_data of its tile without a register at the top.
+
+bc_first and bc_last travel with bc_valid. On the first channel of a group a
+MAC unit loads the product, and on later channels it adds it. At the last
+channel the final sum is copied into the share register, so the next group
+accumulates without a bubble. The tiles have no stall input and each stage is
+qualified by the valid that travels with its data. All tiles see the same
+broadcast and advance in step.
+
+After the accumulate the results pass through the share unit and the tile ps
+port register, the input register and adder tree of ``cva_share_adder``, the
+arithmetic stages and FIFO of ``cva_output_stage`` and the vout register.
+
+
+Flow control and output credits
+===============================
+
+The sequencer issues a group, 16 consecutive channels, only when a whole window
+is in the read pair of the window buffer and an output credit is free. There
+are 8 credits and the output FIFO holds 8 words of 128 bits. A credit is taken
+at the first channel of a group and returned when the word of that group leaves
+on vout. Because the credits equal the FIFO depth, the FIFO can hold all words
+in flight, and the tiles finish each group that has been issued. Output
+back-pressure stops issue at the next group boundary without a free credit.
+
+The depth follows from the time a credit is held with vout always ready. Let
+cycle 0 be the issue of the first channel of a group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Step
+     - Cycles
+     - Source
+   * - channels 1 to 15 issued
+     - 15
+     - fixed
+   * - last channel from address launch to accumulate (edges 0 to 9)
+     - 9
+     - fixed
+   * - accumulate to the first share at the tile ps port (share unit and port
+       register)
+     - L_s
+     - RTL
+   * - shares 1 to 15
+     - 15
+     - fixed
+   * - ps port to sum (``cva_share_adder``)
+     - L_a
+     - RTL
+   * - sum to FIFO write (``cva_output_stage``)
+     - L_o
+     - RTL
+   * - FIFO write to the word accepted on vout
+     - L_v
+     - RTL
+   * - credit back at the sequencer
+     - 1
+     - fixed
+
+A credit is therefore held for D = 40 + L_s + L_a + L_o + L_v cycles. Groups
+are issued 16 cycles apart, so ceil(D / 16) credits are in use at once. Eight
+credits sustain full rate as long as D <= 128, which leaves L_s + L_a + L_o +
+L_v <= 88 cycles for the RTL-dependent terms. A vout stall of up to 128 - D
+cycles costs no issue slot. Eight words are also one window of output.
+
+
+Window buffer
+=============
+
+The window buffer has two pairs of 64x256 macros. A pair holds four windows at
+address 16 slot + c, with voxels 0 to 31 of a channel in the low macro and
+voxels 32 to 63 in the high macro. Compute reads one pair (the read pair) while
+the builder fills the other (the fill pair). A pair that is being read takes no
+writes.
+
+When compute has consumed all windows of the read pair and the fill pair holds
+at least one whole window, the pairs swap at once. A window that the builder
+was writing into the fill pair at that moment is abandoned and rebuilt from its
+start in the new fill pair. A swap may therefore follow any whole window, and a
+partly filled pair is read.
+
+The builder visits windows in the order of the Strip format section. Window
+(y0, x0, d0) of a strip whose planes are P to P + 3 can be built once planes P
+to P + 2 are complete and plane P + 3 has been written up to word 16 (x0 + 3) +
+15. For each channel the builder reads words x0 to x0 + 3 of that channel from
+the four buffers in parallel, so a channel takes 4 cycles and a window 64. The
+builder is twice as fast as compute, and when the pair is its only limit it
+runs up to four windows ahead.
+
+Plane p of the layer, counted over all strips, is written into line buffer p
+mod 6 at address 16x + c. Plane q may be written once plane q - 6 has been
+released, which happens when the builder has built the last window that reads
+it. vin_ready is held low while no buffer is free.
+
+
+Strip boundary
+==============
+
+A strip boundary costs no compute cycle when vin is always valid. During the
+last window row of a strip the builder reads planes R - 4 to R - 1. The other
+two buffers are released when the second-last window row is built, and rows 0
+and 1 of the next strip are written into them during the last window row, which
+lasts 49 x 128 cycles. Rows 2 and 3 of the next strip can only go into the
+buffers of planes R - 4 and R - 3, which are released when the last window of
+the strip is built. They take 512 cycles of vin.
+
+Let cycle 0 be the cycle in which the builder completes the last window of the
+strip. In the last window row the builder waits for nothing but the fill pair,
+so the read pair holds four windows at each swap. If the last window is the
+k-th built into the fill pair after a swap (k = 1 to 4), compute has 512 - 64k
+cycles left in the read pair and 128k in the fill pair. The queued work is 512
++ 64k cycles, at least 576.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Event
+   * - 0
+     - The last window of the strip is built. The buffers of planes R - 4 and R
+       - 3 are released and vin accepts row 2 of the next strip.
+   * - 256
+     - Row 2 is complete.
+   * - 320
+     - Row 3 has columns 0 to 3 (64 words), and the first window of the next
+       strip can be built.
+   * - 384
+     - The first window of the next strip is built.
+   * - 512
+     - Row 3 is complete.
+   * - 576
+     - Earliest end of the compute work queued at cycle 0.
+
+The first window of the next strip is ready 192 cycles before compute could run
+out of work. The margin covers the few cycles of latency in the vin and builder
+paths. Each later x0 of the first window row needs two more columns of row 3,
+which have arrived long before the builder reaches them, and the builder
+regains a lead of one window per 128 cycles.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 17 9 12 14 34
+
+   * - Use
+     - Macro
+     - Count
+     - Words x bits
+     - Size (um)
+     - Contents
+   * - line buffer
+     - fakeram_256x128
+     - 6
+     - 256 x 128
+     - 16.72 x 84
+     - One plane, word 16x + c, byte d of the word holds disparity d
+   * - window buffer
+     - fakeram7_64x256
+     - 4, as 2 pairs
+     - 64 x 256
+     - 33.25 x 46.8
+     - Four windows a pair, all 64 words used, word 16 slot + c, low macro
+       voxels 0 to 31
+   * - weight bank
+     - fakeram_256x128
+     - 8, one per tile
+     - 256 x 128
+     - 16.72 x 84
+     - Two sets, word 128 set + 16g + c
+
+The 18 macros cover 25,900 um2. All are single-port, synchronous and clocked by
+clk, with one access a cycle. A write with ce_in and we_in replaces the word
+and leaves rd_out unchanged. A read with ce_in alone updates rd_out after the
+edge, and rd_out holds while ce_in is 0. No initial contents are relied on.
+
+The simulation models in the kit cannot be used, because fakeram_256x128 ORs
+each write into the old word and fakeram7_64x256 is an empty stub. Simulation
+and sign-off use the models written for the project, tb/sram/fakeram_256x128.sv
+and tb/sram/fakeram7_64x256.sv. The Liberty of both macros is typical-only,
+with 218 ps from clock to output and 50 ps of setup and hold at all corners. It
+is derated by 10% in sign-off, and timing figures that rest on it are
+estimates.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 16 50
+
+   * - Clock
+     - Period in func
+     - Period in shift
+     - Domain
+   * - clk
+     - 888.89 ps (1.125 GHz)
+     - 10 ns
+     - tiles, SRAMs, vin, wgt, vout and the top-level datapath
+   * - hclk
+     - 2.5 ns (400 MHz)
+     - 10 ns
+     - AHB-Lite registers and the hclk side of the crossing
+
+The clocks are asynchronous. Only configuration, status and reset state cross
+between them, through ``cva_sync`` and the handshake of ``cva_cdc``. Crossing
+paths are constrained by a maximum delay of one clk period without a hold
+check. Uncertainty is 27 ps for setup and 8 ps for hold in both modes, with 5%
+OCV on cells and nets. Setup is signed off at SS (0.63 V, 100 C) and hold at SS
+and FF.
+
+
+Resets
+======
+
+Both resets are active low. All registers reset synchronously, because no ASAP7
+scan flop has an asynchronous reset. Clock gates open while the reset of their
+domain is asserted.
+
+Compute reset
+-------------
+
+rst_n is asynchronous. It is synchronized into clk by two flops and then
+stretched. The compute reset rst_c is asserted from the first clk edge that
+sees the synchronized rst_n low until the stretch given under Minimum lengths
+has passed after it is seen high. rst_c resets all clk registers of the top
+and, through one register, drives the rst port of the tiles. While rst_c is
+asserted, vin_ready, wgt_ready and vout_valid are 0 and the output FIFO is
+empty.
+
+A reset of clk alone drops a pending or running operation and sets ABORTED.
+COMPUTE_RESET reads 1 while hclk sees the reset, and START and LOAD get an
+ERROR response in that time. The hclk side cancels the request and the pending
+bit when it sees the reset. After rst_c the clk side accepts no request until
+it has seen the request low, so an operation written before the reset cannot
+restart. The engine stays idle until the next START or LOAD.
+
+Register reset
+--------------
+
+hresetn is a synchronous reset of the hclk domain and is timed like the other
+AHB inputs. It resets all hclk registers except the shadow configuration. A
+reset of hclk alone returns the registers to their reset values, clears DONE
+and ABORTED, drops cfg_irq and drops the request. A layer or load that the clk
+side has already accepted runs to its end, STATUS.BUSY shows it after the
+reset, and DONE is set when it ends. The shadow keeps its contents, so the clk
+side captures either the whole old or the whole new configuration. The outcome
+at each step of a transfer between the clocks is given in the Shebelle-CVA
+interface document.
+
+Both resets
+-----------
+
+When both resets are asserted, both domains return to their reset state and any
+operation is dropped. After both have ended the engine is idle and the
+registers hold their reset values. ABORTED is set only when the hclk side,
+after its reset had ended, saw the compute reset while BUSY was 1.
+
+Test mode
+---------
+
+With test_mode = 1 the synchronizer and stretcher are bypassed and rst_c equals
+the inverse of rst_n. The internal reset of the tile then comes from its rst
+port directly. Both resets are thus controlled from the pins in shift mode.
+
+Minimum lengths
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Reset
+     - Minimum length
+     - Reason
+   * - rst_n
+     - 3 clk cycles low
+     - The synchronizer samples the low level on at least two edges.
+   * - rst_c after the synchronized rst_n is seen high
+     - 32 clk edges
+     - Covers the paths in the next table.
+   * - hresetn
+     - 1 hclk cycle
+     - Sampled on one hclk edge with the AHB input budget.
+
+The stretch must outlast the reset lag and output latency of the tile, to avoid
+a stale share entering a freshly reset output stage. It must also outlast the
+handshake round trip to hclk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Path after the first edge of rst_c
+     - clk cycles
+   * - tile reset lag (tile reset register, tile rst port register)
+     - 2
+   * - tile output latency (cleared ps port register, share adder input
+       register)
+     - 2
+   * - compute-reset state into hclk (two synchronizer flops and the edge that
+       clears the request, three hclk periods or 7.5 ns)
+     - 9
+   * - request low into clk (two synchronizer flops and the edge that re-arms)
+     - 3
+   * - handshake round trip
+     - 12
+
+The stretch of 32 clk cycles is 28.4 ns, more than three hclk periods, so hclk
+always sees the reset state and cancels the request while rst_c is still
+asserted. It covers the round trip with 20 cycles to spare and the tile paths
+with 28.
+
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Mode
+     - scan_en
+     - test_mode
+     - Use
+   * - func
+     - 0
+     - 0
+     - normal operation at the clock periods above
+   * - shift
+     - 1
+     - 1
+     - scan shift with both clocks at 10 ns and resets from the pins
+
+
+Floorplan and clocking
+======================
+
+Figures marked "estimate, replaced after trial synthesis" rest on the cell
+counts of the plan. The flow derives the final outlines from the synthesized
+cell area with the same rules, and each aspect ratio may move within 10% of its
+stated value and each utilization within one point.
+
+Tile
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Item
+     - Value
+     - Basis
+   * - cells
+     - 25,000, of them 3,000 flops
+     - estimate, replaced after trial synthesis
+   * - cell area (0.11 um2 a logic cell, 0.36 um2 a scan flop)
+     - 3,500 um2
+     - estimate, replaced after trial synthesis
+   * - area after scan, clock tree and repair
+     - 4,000 um2
+     - estimate, replaced after trial synthesis
+   * - outline at 58% utilization
+     - 6,900 um2
+     - derived
+   * - height, an even number of 0.27 um rows
+     - 216 rows, 58.32 um
+     - derived
+   * - width
+     - 118.3 um
+     - derived
+   * - aspect ratio
+     - 2.03:1
+     - derived
+
+A 2.2:1 tile would make the row of four tiles wider than the die (see Top
+below), so the tile is drawn near the low end of its aspect range. All pins are
+on the north edge on M5 and M3, ordered so that each group of window voxels
+sits over its adder tree. Signals route on M1 to M6. The clk pin drives a tree
+inside the tile, and the Liberty model of the tile carries its insertion delay
+to the top.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Item
+     - Value
+     - Basis
+   * - eight tile outlines
+     - 55,200 um2
+     - estimate, replaced after trial synthesis
+   * - 18 SRAMs
+     - 25,900 um2
+     - macro sizes
+   * - top cells, with about 3,000 hold cells
+     - 3,000 um2
+     - estimate, replaced after trial synthesis
+   * - die area at 46% utilization
+     - 182,700 um2
+     - derived
+   * - tile row (4 tiles, 3 channels of 6 um, 4 um at each edge)
+     - 499.0 um
+     - derived
+   * - die
+     - 499.0 x 366.2 um, 1.36:1
+     - derived
+   * - spine between the tile rows (4 um at each edge)
+     - 241.6 um
+     - derived
+   * - keep-out centre (45% of the width, 55% of the height)
+     - (224.6, 201.4) um
+     - derived
+
+The tiles stand in two rows of four facing a horizontal spine. Tiles 0 to 3
+form the south row from west to east, unmirrored with their pins north. Tiles 4
+to 7 form the north row, mirrored about x (MX) with their pins south. Channels
+between tiles are at most 12 um. The spine holds the macros and the top-level
+logic:
+
+- Each weight bank stands between the pin edge of its tile and the centre band,
+  with its pins (M4, on the west edge of the macro) toward the wt pins of the
+  tile. The two bank bands take 2 x 84 um of the spine.
+- The line buffers stand three in each half at the west end, where vin enters,
+  with the window builder between them and the centre.
+- The centre band, 73.6 um tall, holds the two window-buffer pairs, one on each
+  side of the keep-out. The window data register and the broadcast start beside
+  it.
+- The share adder and the output stage sit east of the centre, with the output
+  FIFO near the east edge.
+- The register interface sits below the north row, and the cfg pins reach it on
+  M7 over the north tiles.
+
+The keep-out is 20 x 20 um. It is a hard placement blockage with routing
+blockages on M1 to M4, and it reserves room for the SoC's thermal sensor and
+process monitor. The broadcast, weight and share buses cannot all cross it on
+the free layers, so they pass north and south of it, and the bank bands keep
+corridors of about 20 um free of macros on each side of its column. Signals
+route on M1 to M7.
+
+clk enters on the south edge and drives one register tree that also reaches the
+18 SRAM clock pins and the eight tile clk pins. The SRAMs need 50 ps of hold,
+so their clock pins are balanced with the registers that drive them, and hold
+repair may use HB delay cells. hclk enters on the north edge and drives a small
+tree for the register interface and the hclk side of the crossing.
+
+
+Power
+=====
+
+The static IR drop limit is 2% per rail for the macro. Drops of the two levels
+add, so the budget is split into 0.5% inside the tile and 1.5% at the top.
+
+The tile has rails on M1 and M2 and straps on M5 and M6, symmetric about its
+horizontal centre line so that a mirrored tile meets the same top grid. Its
+power pins are on M6. The top carries a mesh on M8 and M9, joined to the tiles'
+M6 pins and the SRAMs' M4 pins, and fed from the SoC at its bump pitch as the
+Shebelle-CVA integration notes state.
+
+The IR analysis of the top loads the mesh with the top-level cells, with each
+SRAM at 3 mW for a 256x128 macro and 4 mW for a 64x256 macro (58 mW in all),
+and with the power of each tile from the sustained workload applied at the M6
+supply pins of that tile. A tile abstract carries no current, so the top IR run
+fails when a tile has no power value.
+
+SLVT cells are limited to 32% of the cells at each level and over the whole
+macro, with LVT as the main threshold.
+
+
+Scan
+====
+
+All flops are scan flops. The flow swaps each flop for its scan twin after
+floorplanning, with SE on scan_en, and stitches the chains by location after
+global placement. scan_out is tied to 0 in the RTL and connected to the chain
+ends by the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 35 25
+
+   * - Level
+     - Chains
+     - Ports
+     - Flops a chain
+   * - tile
+     - 4
+     - scan_in[3:0], scan_out[3:0]
+     - about 750 (estimate, replaced after trial synthesis)
+   * - top, tiles
+     - 32
+     - chain k of tile t on scan_in[4t + k] and scan_out[4t + k]
+     - as in the tile
+   * - top, top-level flops
+     - up to 8
+     - scan_in[39:32], scan_out[39:32]
+     - at most 2,000
+
+The chain rules are:
+
+- A chain holds at most 2,000 flops.
+- A chain holds flops of one clock only, and hclk flops form separate chains.
+- A chain does not end on the first stage of a synchronizer, to avoid shifting
+  out a value that may be metastable without a stage to resolve it.
