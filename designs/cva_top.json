@@ -1,0 +1,61 @@
+{
+  "top": "cva_top",
+  "files": [
+    "rtl/cva_clock_gate.sv",
+    "rtl/cva_sync.sv",
+    "rtl/cva_input_transform.sv",
+    "rtl/cva_mac.sv",
+    "rtl/cva_share_unit.sv",
+    "rtl/cva_tile.sv",
+    "rtl/cva_reset_ctrl.sv",
+    "rtl/cva_ahb_regs.sv",
+    "rtl/cva_cdc.sv",
+    "rtl/cva_weight_loader.sv",
+    "rtl/cva_sram_256x128.sv",
+    "rtl/cva_sram_64x256.sv",
+    "rtl/cva_weight_banks.sv",
+    "rtl/cva_line_buffer.sv",
+    "rtl/cva_window_builder.sv",
+    "rtl/cva_window_buffer.sv",
+    "rtl/cva_sequencer.sv",
+    "rtl/cva_broadcast.sv",
+    "rtl/cva_share_adder.sv",
+    "rtl/cva_output_stage.sv",
+    "rtl/cva_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.88889, "target_ns": 0.88889},
+    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "bench": {
+    "top": "cva_top_tb",
+    "files": ["tb/cva_top_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=phases",
+      "+test=gaps +seed=2",
+      "+test=weights",
+      "+test=registers",
+      "+test=extremes",
+      "+test=reset_compute",
+      "+test=reset_ahb",
+      "+test=reset_both",
+      "+test=reset_sweep +seed=3",
+      "+test=back_to_back"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/cva_model.py",
+  "macros": ["fakeram_256x128", "fakeram7_64x256", "cva_tile"],
+  "platform": "asap7",
+  "flow": {"config": "flow/cva_top/config.mk", "sdc": ["constraints/cva_top.sdc"]},
+  "goal": {"figure": "bench_cycles_per_block", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
