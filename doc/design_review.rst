@@ -2,8 +2,8 @@
 Shebelle-CVA design review
 ==========================
 
-The plan was reviewed against the requirements before design work, and the
-table keeps the result.
+Each row gives a case in which an earlier form of the design failed, the fix
+that the design as built carries and the run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -139,5 +139,26 @@ table keeps the result.
        idles 192 cycles a strip, about 130 cycles a block at R = 6.
      - medium
      - A pair holds four windows and uses all 64 words, and the pairs may swap
-       after any whole window.
+       before the fill pair is full, under the swap rule of the
+       specification.
      - workload, cycles_per_block over two strips
+   * - R16
+     - A refusal of START is known only from cfg_hwdata. A zero-wait refusal
+       needs a combinational path from cfg_hwdata to cfg_hreadyout, which
+       cannot meet the 1.25 ns input and 1.25 ns output budgets in a 2.5 ns
+       hclk cycle.
+     - high
+     - Every write to CTRL takes one wait state, in which the slave registers
+       cfg_hwdata, and the refusal is decided from the registered value.
+     - registers
+   * - R17
+     - A START written in the first hclk cycles after hresetn, while a layer
+       still ran, was accepted because the status synchronizers had restarted
+       at 0. It queued behind the running layer, and the DONE of the first
+       layer was lost.
+     - high
+     - START and LOAD get ERROR while the synchronizers settle, in the first
+       two hclk cycles after hresetn is released. With the wait state of R16
+       a CTRL write is decided in the third cycle at the earliest, when
+       STATUS is valid.
+     - reset_ahb, registers

@@ -251,17 +251,24 @@ and bc_last on channel 15. Groups may follow each other without a gap or be
 separated by any number of idle cycles. The wt_data word for a channel is
 presented two cycles after its bc_valid. After the last channel of a group the
 tile sends the 16 shares on ps_valid and ps_data in 16 consecutive cycles, in
-the order s = 0 to 15. With test_mode = 1 the internal reset of the tile comes
+the order s = 0 to 15. The first share appears on ps_valid nine cycles after
+bc_last is presented. With test_mode = 1 the internal reset of the tile comes
 from the rst port directly.
 
 
 Registers
 =========
 
-The slave answers OKAY with zero wait states and ERROR with the two-cycle
-response. A transfer is NONSEQ or SEQ with cfg_hsel and cfg_hready high in the
-address phase. Only word transfers (cfg_hsize = 3'b010) are supported, and
-another size gets ERROR without effect. Address bits [1:0] are ignored.
+A transfer is NONSEQ or SEQ with cfg_hsel and cfg_hready high in the address
+phase. The slave answers OKAY with zero wait states or gives the two-cycle
+ERROR response, except on a write to CTRL. Every write to CTRL takes exactly
+one wait state, in which cfg_hreadyout and cfg_hresp are 0 and the slave
+registers cfg_hwdata, and then completes with OKAY or the two-cycle ERROR.
+A refused START or LOAD is only known from the write data, and the wait state
+keeps cfg_hwdata out of the path to cfg_hreadyout, which could not meet the
+1.25 ns input and output budgets in one hclk cycle. Only word transfers
+(cfg_hsize = 3'b010) are supported, and another size gets ERROR without
+effect. Address bits [1:0] are ignored.
 cfg_hrdata is valid in the data phase of a read and 0 otherwise. A write takes
 effect at the end of its data phase, so a read in the next data phase returns
 the new value.
@@ -396,7 +403,8 @@ ignored. Any address from 0x34 up gets ERROR.
 BUSY is 1 while a request is pending or an operation runs, as seen in hclk, and
 COMPUTE_RESET is 0. A CTRL write with START or LOAD set is accepted unless one
 of the cases under Outcomes applies, in which case it gets ERROR and has no
-effect, IRQ_EN included. An accepted START or LOAD copies LAYER, POST, BIAS0 to
+effect, IRQ_EN included. The decision is made in the wait state from the
+registered write data. An accepted START or LOAD copies LAYER, POST, BIAS0 to
 BIAS7 and the operation into the shadow configuration and sets the pending bit,
 and the operation runs in clk from that copy. A CTRL write with neither bit set
 only updates IRQ_EN.
@@ -427,8 +435,11 @@ input channel c = w & 15.
      - INT8 voxel at column x, disparity d, channel c of the plane
 
 A layer takes STRIPS x R x 256 words. vin_ready is 0 outside a layer, while the
-compute reset is asserted and while the line buffer has no free plane. It does
-not depend combinationally on vin_valid.
+compute reset is asserted and while the line buffer has no free plane. It also
+drops for short spells while the plane still arriving shares a line buffer
+with the reads of the window builder, which is the case during the first
+window row of each strip. vin_ready comes from a register and does not depend
+combinationally on vin_valid.
 
 wgt
 ---
@@ -486,14 +497,24 @@ Requests at one register or resource
 
    * - Case
      - Outcome
+   * - CTRL write with neither START nor LOAD set
+     - One wait state, then OKAY. Only IRQ_EN changes.
+   * - START or LOAD accepted
+     - One wait state, then OKAY.
    * - START or LOAD while BUSY is 1 or a request is pending
-     - ERROR, no effect.
+     - One wait state, then ERROR. No effect.
    * - START or LOAD while COMPUTE_RESET is 1
-     - ERROR, no effect.
+     - One wait state, then ERROR. No effect.
+   * - START or LOAD decided in the first two hclk cycles after hresetn is
+       released, while the status synchronizers settle
+     - One wait state, then ERROR. No effect.
    * - START and LOAD in one write
-     - ERROR, no effect.
+     - One wait state, then ERROR. No effect.
    * - START with ROWS odd, ROWS below 6 or STRIPS 0
-     - ERROR, no effect. A LOAD does not check LAYER.
+     - One wait state, then ERROR. No effect. A LOAD does not check LAYER.
+   * - Word read of any register, or word write to a register other than
+       CTRL, at an address up to 0x30
+     - OKAY with zero wait states.
    * - STATUS read in the data phase after an accepted START
      - BUSY reads 1.
    * - Write to LAYER, POST or BIASk while BUSY is 1, including the transfer
@@ -584,11 +605,12 @@ operation written before the reset does not restart.
 
 In all cases DONE and ABORTED are cleared, cfg_irq falls and the configuration
 registers return to their reset values. An AHB transfer in the first hclk cycle
-after hresetn completes normally. In the first two hclk cycles after hresetn is
-released, BUSY does not yet show an operation that continued through the reset.
-A START written then is accepted and starts when the running operation ends,
-and the DONE of the running operation may not be set. Software therefore reads
-STATUS before writing START or LOAD after hresetn.
+after hresetn completes normally. The status synchronizers restart from 0 with
+hresetn, so STATUS shows an operation that continued through the reset from
+the third hclk cycle after hresetn is released. In the first two cycles BUSY
+may read 0, and a START or LOAD decided then gets ERROR. A CTRL write whose
+address phase falls in the first cycle is decided in the third, and then sees
+the running operation.
 
 A vin, wgt or vout transfer offered in the first clk cycle after rst_c ends is
 not taken, because the engine is idle.

@@ -142,7 +142,8 @@ common enable are gated, and single-bit control flops are not.
    * - top
      - cva_cdc
      - Shadow configuration, request and acknowledge handshake, pending bit,
-       return of busy and reset state to hclk, DONE and ABORTED decision
+       return of busy and reset state to hclk, DONE and ABORTED decision,
+       hold-off of requests while the status synchronizers settle
    * - top
      - cva_reset_ctrl
      - Synchronizes and stretches rst_n into the compute reset rst_c and the
@@ -273,46 +274,37 @@ in flight, and the tiles finish each group that has been issued. Output
 back-pressure stops issue at the next group boundary without a free credit.
 
 The depth follows from the time a credit is held with vout always ready. Let
-cycle 0 be the issue of the first channel of a group.
+cycle t begin with edge 0 of the pipeline table for the first channel of a
+group. The same edge takes the credit. The latencies are those of the RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 15 15
+   :widths: 20 80
 
-   * - Step
-     - Cycles
-     - Source
-   * - channels 1 to 15 issued
-     - 15
-     - fixed
-   * - last channel from address launch to accumulate (edges 0 to 9)
-     - 9
-     - fixed
-   * - accumulate to the first share at the tile ps port (share unit and port
-       register)
-     - L_s
-     - RTL
-   * - shares 1 to 15
-     - 15
-     - fixed
-   * - ps port to sum (``cva_share_adder``)
-     - L_a
-     - RTL
-   * - sum to FIFO write (``cva_output_stage``)
-     - L_o
-     - RTL
-   * - FIFO write to the word accepted on vout
-     - L_v
-     - RTL
-   * - credit back at the sequencer
-     - 1
-     - fixed
+   * - Cycle
+     - Event
+   * - t
+     - First channel issued, credit taken and window-buffer address launched
+   * - t + 15
+     - Last channel issued
+   * - t + 18
+     - bc_last at the tile ports, after edges 1 to 3 at the top
+   * - t + 27
+     - First share (s = 0) on ps_valid
+   * - t + 42
+     - Last share (s = 15)
+   * - t + 45
+     - Last sum_valid from ``cva_share_adder``, three cycles after the share
+   * - t + 50
+     - vout_valid with the FIFO empty, the word having been written into the
+       FIFO four edges after the 16th sum
+   * - t + 51
+     - credit_return, registered one cycle after the word leaves
 
-A credit is therefore held for D = 40 + L_s + L_a + L_o + L_v cycles. Groups
-are issued 16 cycles apart, so ceil(D / 16) credits are in use at once. Eight
-credits sustain full rate as long as D <= 128, which leaves L_s + L_a + L_o +
-L_v <= 88 cycles for the RTL-dependent terms. A vout stall of up to 128 - D
-cycles costs no issue slot. Eight words are also one window of output.
+A credit is therefore held for 51 cycles. Groups are issued 16 cycles apart,
+so at most four groups are in flight at full rate. Eight credits sustain full
+rate while a credit is held for up to 128 cycles, which leaves 77 cycles of
+slack for back-pressure on vout. Eight words are also one window of output.
 
 
 Window buffer
@@ -324,24 +316,36 @@ voxels 32 to 63 in the high macro. Compute reads one pair (the read pair) while
 the builder fills the other (the fill pair). A pair that is being read takes no
 writes.
 
-When compute has consumed all windows of the read pair and the fill pair holds
-at least one whole window, the pairs swap at once. A window that the builder
-was writing into the fill pair at that moment is abandoned and rebuilt from its
-start in the new fill pair. A swap may therefore follow any whole window, and a
-partly filled pair is read.
+The pairs swap when compute has used up the read pair and either the fill
+pair holds two or more whole windows, or it holds one and the builder cannot
+start or continue a window (it waits for planes, or the last window of the
+layer is built). A window that the builder was writing into the fill pair at
+that moment is abandoned and rebuilt from its start in the new fill pair. A
+partly filled pair may therefore be read.
 
 The builder visits windows in the order of the Strip format section. Window
 (y0, x0, d0) of a strip whose planes are P to P + 3 can be built once planes P
 to P + 2 are complete and plane P + 3 has been written up to word 16 (x0 + 3) +
 15. For each channel the builder reads words x0 to x0 + 3 of that channel from
-the four buffers in parallel, so a channel takes 4 cycles and a window 64. The
-builder is twice as fast as compute, and when the pair is its only limit it
-runs up to four windows ahead.
+the four buffers in parallel, so the reads of a window take 64 cycles. With
+one wait cycle and two cycles for the last write, a window build takes 67
+cycles against 128 for compute. When the fill pair is its only limit, the
+builder fills it with four windows and then waits for the swap.
+
+A swap after a single window would not let the builder get ahead. Two builds
+take 134 cycles and compute uses a window in 128, so the builder would settle
+one window ahead, each swap would abandon a nearly finished window and a strip
+boundary would leave compute idle for about 200 cycles. With the rule above
+the swaps settle at two to four windows, and compute waits only before the
+first window of a layer.
 
 Plane p of the layer, counted over all strips, is written into line buffer p
 mod 6 at address 16x + c. Plane q may be written once plane q - 6 has been
 released, which happens when the builder has built the last window that reads
-it. vin_ready is held low while no buffer is free.
+it. vin_ready is held low while no buffer is free. Each line-buffer macro has
+one port, and a builder read wins it over a vin write. A write into a buffer
+that the builder is reading therefore waits in a two-word queue behind the
+registered vin_ready, and vin_ready drops while the queue is full.
 
 
 Strip boundary
@@ -350,17 +354,13 @@ Strip boundary
 A strip boundary costs no compute cycle when vin is always valid. During the
 last window row of a strip the builder reads planes R - 4 to R - 1. The other
 two buffers are released when the second-last window row is built, and rows 0
-and 1 of the next strip are written into them during the last window row, which
-lasts 49 x 128 cycles. Rows 2 and 3 of the next strip can only go into the
-buffers of planes R - 4 and R - 3, which are released when the last window of
-the strip is built. They take 512 cycles of vin.
+and 1 of the next strip are written into them during the last window row,
+which lasts 49 x 128 cycles. The buffers of planes R - 4 to R - 1 are released
+together when the last window of the strip is built, and rows 2 and 3 of the
+next strip go into those of planes R - 4 and R - 3.
 
 Let cycle 0 be the cycle in which the builder completes the last window of the
-strip. In the last window row the builder waits for nothing but the fill pair,
-so the read pair holds four windows at each swap. If the last window is the
-k-th built into the fill pair after a swap (k = 1 to 4), compute has 512 - 64k
-cycles left in the read pair and 128k in the fill pair. The queued work is 512
-+ 64k cycles, at least 576.
+strip. The next strip then proceeds as follows, with a build taking 67 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -369,25 +369,75 @@ cycles left in the read pair and 128k in the fill pair. The queued work is 512
    * - Cycle
      - Event
    * - 0
-     - The last window of the strip is built. The buffers of planes R - 4 and R
-       - 3 are released and vin accepts row 2 of the next strip.
+     - The last window of the strip is built and four buffers are released.
+   * - 1
+     - vin accepts the first word of row 2, one cycle later because vin_ready
+       is registered.
    * - 256
      - Row 2 is complete.
    * - 320
-     - Row 3 has columns 0 to 3 (64 words), and the first window of the next
-       strip can be built.
-   * - 384
-     - The first window of the next strip is built.
-   * - 512
-     - Row 3 is complete.
-   * - 576
-     - Earliest end of the compute work queued at cycle 0.
+     - Row 3 has columns 0 to 3 (64 words).
+   * - 322
+     - The builder starts the first window of the next strip, after the
+       write queue and the column count.
+   * - 389
+     - The first window of the next strip is in the fill pair.
+   * - 456
+     - The second window is in the fill pair.
 
-The first window of the next strip is ready 192 cycles before compute could run
-out of work. The margin covers the few cycles of latency in the vin and builder
-paths. Each later x0 of the first window row needs two more columns of row 3,
-which have arrived long before the builder reaches them, and the builder
-regains a lead of one window per 128 cycles.
+In the last window row the builder waits for nothing but the fill pair, so
+each swap in that row finds four windows in it. If the last window of the
+strip is the k-th built into the fill pair after a swap (k = 1 to 4), that
+swap took place at cycle -67k. Compute uses up the read pair at cycle 512 -
+67k and then swaps at once, because the fill pair holds at least two windows.
+The builder may still be busy with a window at the following swap, so that
+swap is certain only once the fill pair holds two whole windows. The margin is
+the time from that point to the end of the work held by compute.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 36 14 16 14
+
+   * - k
+     - Read pair used up
+     - Swap
+     - Compute busy until
+     - Two windows in the fill pair
+     - Margin
+   * - 4
+     - 244
+     - four windows, builder waiting for planes
+     - 756
+     - 456
+     - 300
+   * - 3
+     - 311
+     - three windows, builder waiting for planes
+     - 695
+     - 456
+     - 239
+   * - 2
+     - 378
+     - two windows, first window of the next strip abandoned and restarted
+       at 379
+     - 634
+     - 513
+     - 121
+   * - 1
+     - 445
+     - two windows (the last of the strip and the first of the next), second
+       window of the next strip abandoned and restarted at 446
+     - 701
+     - 580
+     - 121
+
+The margin is at least 121 cycles, so compute does not wait at the boundary.
+Each later x0 of the first window row needs two more columns of row 3. Builder
+reads block the writes into that buffer, so these columns are written while
+the builder waits for the fill pair, and a build may wait a few cycles for
+them. The lead of the builder absorbs these waits. The workload run, two
+strips of R = 6 back to back with vin always valid and vout always ready,
+measures cycles_per_block = 128.00.
 
 
 Memories
@@ -607,10 +657,10 @@ Tile
      - Value
      - Basis
    * - cells
-     - 25,000, of them 3,000 flops
-     - estimate, replaced after trial synthesis
+     - 25,000, of them 2,612 flops
+     - flops from the RTL, cells an estimate replaced after trial synthesis
    * - cell area (0.11 um2 a logic cell, 0.36 um2 a scan flop)
-     - 3,500 um2
+     - 3,400 um2
      - estimate, replaced after trial synthesis
    * - area after scan, clock tree and repair
      - 4,000 um2
@@ -744,7 +794,7 @@ ends by the flow.
    * - tile
      - 4
      - scan_in[3:0], scan_out[3:0]
-     - about 750 (estimate, replaced after trial synthesis)
+     - 653
    * - top, tiles
      - 32
      - chain k of tile t on scan_in[4t + k] and scan_out[4t + k]
