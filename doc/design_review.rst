@@ -157,8 +157,7 @@ that the design as built carries and the run that covers it.
        at 0. It queued behind the running layer, and the DONE of the first
        layer was lost.
      - high
-     - START and LOAD get ERROR while the synchronizers settle, in the first
-       two hclk cycles after hresetn is released. With the wait state of R16
-       a CTRL write is decided in the third cycle at the earliest, when
-       STATUS is valid.
+     - The wait state of R16 puts the decision of a CTRL write in the third
+       hclk cycle after hresetn at the earliest, when the synchronizers have
+       settled, so START and LOAD see the running operation and get ERROR.
      - reset_ahb, registers

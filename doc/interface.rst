@@ -505,9 +505,6 @@ Requests at one register or resource
      - One wait state, then ERROR. No effect.
    * - START or LOAD while COMPUTE_RESET is 1
      - One wait state, then ERROR. No effect.
-   * - START or LOAD decided in the first two hclk cycles after hresetn is
-       released, while the status synchronizers settle
-     - One wait state, then ERROR. No effect.
    * - START and LOAD in one write
      - One wait state, then ERROR. No effect.
    * - START with ROWS odd, ROWS below 6 or STRIPS 0
@@ -607,10 +604,10 @@ In all cases DONE and ABORTED are cleared, cfg_irq falls and the configuration
 registers return to their reset values. An AHB transfer in the first hclk cycle
 after hresetn completes normally. The status synchronizers restart from 0 with
 hresetn, so STATUS shows an operation that continued through the reset from
-the third hclk cycle after hresetn is released. In the first two cycles BUSY
-may read 0, and a START or LOAD decided then gets ERROR. A CTRL write whose
-address phase falls in the first cycle is decided in the third, and then sees
-the running operation.
+the third hclk cycle after hresetn is released, and in the first two cycles
+BUSY may read 0. A CTRL write whose address phase falls in the first cycle is
+decided in the third because of its wait state, so a START or LOAD always sees
+the running operation and is refused.
 
 A vin, wgt or vout transfer offered in the first clk cycle after rst_c ends is
 not taken, because the engine is idle.

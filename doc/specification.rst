@@ -142,8 +142,7 @@ common enable are gated, and single-bit control flops are not.
    * - top
      - cva_cdc
      - Shadow configuration, request and acknowledge handshake, pending bit,
-       return of busy and reset state to hclk, DONE and ABORTED decision,
-       hold-off of requests while the status synchronizers settle
+       return of busy and reset state to hclk, DONE and ABORTED decision
    * - top
      - cva_reset_ctrl
      - Synchronizes and stretches rst_n into the compute reset rst_c and the

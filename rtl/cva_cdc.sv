@@ -83,20 +83,6 @@ module cva_cdc (
     hclk_in_reset <= hreset;
   end
 
-  // status synchronizers restart with hresetn, so hold off new requests until they have settled
-  logic [1:0] settle_count;
-  logic       settling;
-
-  always_ff @(posedge hclk) begin
-    if (hreset) begin
-      settle_count <= 2'd2;
-    end else if (settling) begin
-      settle_count <= settle_count - 2'd1;
-    end
-  end
-
-  assign settling = settle_count != 2'd0;
-
   // status, hclk side
   logic acknowledge;
   logic busy_out;
@@ -111,7 +97,7 @@ module cva_cdc (
     .q  ({acknowledge_synced, busy_synced, in_reset_synced})
   );
 
-  assign pending_h = request | acknowledge_synced | settling;
+  assign pending_h = request | acknowledge_synced;
   assign compute_reset_h = in_reset_synced;
   assign busy_h = (request | acknowledge_synced | busy_synced) & ~in_reset_synced;
 
