@@ -222,35 +222,57 @@ module cva_output_stage (
   end
 
   // end of layer
+  // the end-of-count terms are kept in registers, so vout_ready only selects
+  // between precomputed values and stays off the counters' compare chains
   logic [8:0] row_word;
   logic [6:0] window_row;
   logic [7:0] strip;
+  logic       row_last;
+  logic       window_last;
+  logic       strip_last;
   logic       row_end;
   logic       strip_end;
   logic       layer_end;
+  logic       row_next_last;
+  logic       window_next_last;
+  logic       strip_next_last;
 
-  assign row_end = row_word == 9'd391;
-  assign strip_end = row_end & (window_row == cfg_rows[7:1] - 7'd2);
-  assign layer_end = strip_end & (strip == cfg_strips - 8'd1);
+  assign row_end = row_last;
+  assign strip_end = row_last & window_last;
+  assign layer_end = strip_end & strip_last;
+
+  assign row_next_last = row_word == 9'd390;
+  assign window_next_last = ~window_last & (window_row == cfg_rows[7:1] - 7'd3);
+  assign strip_next_last = strip + 8'd1 == cfg_strips - 8'd1;
 
   always_ff @(posedge clk) begin
     if (rst_c) begin
       row_word <= '0;
       window_row <= '0;
       strip <= '0;
+      row_last <= 1'b0;
+      window_last <= 1'b0;
+      strip_last <= 1'b0;
       done <= 1'b0;
     end else begin
       if (start) begin
         row_word <= '0;
         window_row <= '0;
         strip <= '0;
+        row_last <= 1'b0;
+        window_last <= 1'b0;
+        strip_last <= cfg_strips == 8'd1;
       end else if (leave) begin
         row_word <= row_end ? 9'd0 : row_word + 9'd1;
+        row_last <= row_next_last;
         if (strip_end) begin
           window_row <= '0;
           strip <= strip + 8'd1;
+          window_last <= 1'b0;
+          strip_last <= strip_next_last;
         end else if (row_end) begin
           window_row <= window_row + 7'd1;
+          window_last <= window_next_last;
         end
       end
       done <= leave & layer_end;
