@@ -1,5 +1,52 @@
 include = "signoff/cva_tile.limits.toml"
 design = "designs/cva_tile.json"
+patience = 2
+
+[files]
+synth = "build/cva_tile/results/asap7/cva_tile/base/1_2_yosys.v"
+odb = "build/cva_tile/results/asap7/cva_tile/base/6_final.odb"
+gds = "build/cva_tile/results/asap7/cva_tile/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cva_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cva_tile.sdc"]
+
+# port budgets, derived from the top floorplan
+[[timing.port]]
+name = ["bc_*", "wt_data", "rst", "tile_index"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["ps_*"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after floorplan and the chains are stitched after global placement"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -659,6 +659,7 @@ module cva_top_tb;
   logic [127:0] expected_word;
   int first_block_cycle;
   int last_block_cycle;
+  logic steady_checks;
 
   function automatic int source_gap(int policy);
     int draw;
@@ -751,6 +752,19 @@ module cva_top_tb;
       end
       if (forbid_vin && !settling) begin
         fail($sformatf("vin_ready is 1 while no layer may take input (vin word %0d of %0d)", vin_index, vin_count));
+      end
+    end
+
+    // with vin always valid and R = 6, vin_ready drops only ahead of a plane that has no free buffer, or while row 3 of a
+    // strip shares its buffer with the builder reads (two more words can wait in the write queue behind it)
+    if (steady_checks && port_checks_on && !reset_window && !forbid_vin && vin_valid && !vin_ready && vin_index < vin_count) begin
+      int row;
+      int word;
+      row = vin_index / 256 % case_rows;
+      word = vin_index % 256;
+      if (word != 0 && row != 3 && !(row == 4 && word < 2)) begin
+        fail($sformatf("vin_ready is 0 at vin word %0d (row %0d, word %0d) with a free buffer and no builder read in its way",
+                       vin_index, row, word));
       end
     end
     if (vin_valid && vin_ready) begin
@@ -853,6 +867,9 @@ module cva_top_tb;
         if (vout_index % 8 == 0) begin
           if (vout_index == 8) begin
             first_block_cycle = clk_cycle;
+          end else if (steady_checks && clk_cycle - last_block_cycle != 128) begin
+            fail($sformatf("block %0d took %0d cycles, expected 128 with vin always valid and vout always ready",
+                           vout_index / 8 - 1, clk_cycle - last_block_cycle));
           end
           last_block_cycle = clk_cycle;
         end
@@ -1103,9 +1120,14 @@ module cva_top_tb;
   task automatic test_workload();
     real cycles_per_block;
     load_case("workload", 0);
+    if (case_rows != 6) begin
+      fail("the workload case must have R = 6 for its vin_ready check");
+    end
     write_configuration("workload configuration");
     load_weights(0, 0, SOURCE_STEADY, 0);
+    steady_checks = 1;
     run_layer(0, 0, SOURCE_STEADY, SINK_READY, "workload layer");
+    steady_checks = 0;
     cycles_per_block = real'(last_block_cycle - first_block_cycle) / real'(case_vout_count / 8 - 1);
     $display("FIGURE cycles_per_block %0.2f", cycles_per_block);
   endtask
@@ -1865,6 +1887,7 @@ module cva_top_tb;
     expected_word = '0;
     first_block_cycle = 0;
     last_block_cycle = 0;
+    steady_checks = 0;
 
     cfg_hsel = 0;
     cfg_haddr = '0;
