@@ -6,7 +6,7 @@ CASES := $(notdir $(patsubst %/,%,$(wildcard tests/cases/*/)))
 
 .PHONY: ci model-test cases-check cases function-tile function-top early-tile early-top floorplan-check
 
-ci: model-test cases-check four-state function-top function-tile tile-gpl early-tile floorplan-check scan-shift-tile top-synth early-top
+ci: model-test cases-check four-state function-top function-tile tile-gpl early-tile floorplan-check scan-shift-tile tile-abstract top-synth early-top
 
 # reference model
 model-test:
@@ -29,7 +29,7 @@ function-tile:
 early-tile: tile-gpl
 	$(SIGNOFF) run signoff/cva_tile.toml --early $(TILE_GPL_ODB) --out build/signoff/early-tile
 
-early-top: top-synth
+early-top: top-synth tile-abstract
 	$(SIGNOFF) run signoff/cva_top.toml --early $(TOP_SYNTH_V) --out build/signoff/early-top
 
 include flow/flow.mk

@@ -60,4 +60,4 @@ model = ["tb/sram/fakeram7_64x256.sv"]
 name = "cva_tile"
 lef = "build/cva_tile/views/cva_tile.lef"
 gds = "build/cva_tile/results/asap7/cva_tile/base/6_final.gds"
-lib = { slow = "build/cva_tile/views/cva_tile_slow.lib", fast = "build/cva_tile/views/cva_tile_fast.lib" }
+lib = { slow = "build/cva_tile/views/cva_tile_slow.lib", typical = "build/cva_tile/views/cva_tile_typical.lib", fast = "build/cva_tile/views/cva_tile_fast.lib" }

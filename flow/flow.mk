@@ -1,0 +1,112 @@
+FLOW_HOME ?= /opt/orfs/flow
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+NUM_CORES ?= 8
+
+# The platform list bars *xp* cells, SDF* and ICG*. DFFHQx4 is added because it
+# has no scan twin, and the list is given here because the platform would
+# overwrite it in a design configuration.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
+	WORK_HOME=$(PROJECT_ROOT)/build/$(1) \
+	PROJECT_ROOT=$(PROJECT_ROOT) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+TILE_RESULTS = $(PROJECT_ROOT)/build/cva_tile/results/asap7/cva_tile/base
+TOP_RESULTS = $(PROJECT_ROOT)/build/cva_top/results/asap7/cva_top/base
+TILE_VIEWS = $(PROJECT_ROOT)/build/cva_tile/views
+TILE_GPL_ODB = build/cva_tile/results/asap7/cva_tile/base/3_3_place_gp.odb
+TOP_SYNTH_V = build/cva_top/results/asap7/cva_top/base/1_2_yosys.v
+
+# ORFS does not know the hooks and settings below, so a stage whose own are
+# newer than its result is removed to have it run again.
+define refresh
+	@for stage in $(2); do \
+		result=$(1)/$${stage%%:*}; \
+		if [ -f $$result ] && [ -n "$$(cd $(PROJECT_ROOT) && find $$(echo $${stage#*:} | tr , ' ') -newer $$result)" ]; then \
+			echo "refresh: $$result is older than its settings"; rm -f $$result; \
+		fi; \
+	done
+endef
+
+TILE_STAGES = 1_1_yosys_canonicalize.rtlil:flow/cva_tile/config.mk \
+	2_1_floorplan.odb:flow/cva_tile/floorplan.tcl,flow/cva_tile/pins.tcl,flow/scan_swap.tcl \
+	3_3_place_gp.odb:flow/scan_stitch.tcl \
+	4_1_cts.odb:flow/pre_cts.tcl,flow/post_cts.tcl
+TOP_STAGES = 1_1_yosys_canonicalize.rtlil:flow/cva_top/config.mk,flow/cva_top/canonicalize.tcl \
+	2_1_floorplan.odb:flow/cva_top/floorplan.tcl,flow/cva_top/pins.tcl,flow/scan_swap.tcl \
+	2_2_floorplan_macro.odb:flow/cva_top/macros.tcl \
+	3_3_place_gp.odb:flow/scan_stitch.tcl \
+	4_1_cts.odb:flow/pre_cts.tcl,flow/post_cts.tcl
+
+.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-abstract
+.PHONY: top-synth top-floorplan top-gpl top-place top-cts
+.PHONY: floorplan-check floorplan-check-top
+
+# tile
+tile-synth:
+	$(call refresh,$(TILE_RESULTS),$(TILE_STAGES))
+	$(call orfs,cva_tile) synth
+
+tile-floorplan:
+	$(call refresh,$(TILE_RESULTS),$(TILE_STAGES))
+	$(call orfs,cva_tile) floorplan
+
+tile-gpl:
+	$(call refresh,$(TILE_RESULTS),$(TILE_STAGES))
+	$(call orfs,cva_tile) 3_3_place_gp
+
+tile-place:
+	$(call refresh,$(TILE_RESULTS),$(TILE_STAGES))
+	$(call orfs,cva_tile) place_repair_timing
+
+tile-cts:
+	$(call refresh,$(TILE_RESULTS),$(TILE_STAGES))
+	$(call orfs,cva_tile) cts
+
+tile-abstract: tile-place
+	@if [ -n "$$(find $(TILE_VIEWS)/cva_tile_fast.lib -newer $(TILE_RESULTS)/3_6_place_repair_timing.odb 2>/dev/null)" ] && \
+		[ -z "$$(cd $(PROJECT_ROOT) && find flow/abstract.tcl constraints/cva_tile.sdc -newer $(TILE_VIEWS)/cva_tile_fast.lib)" ]; then \
+		echo "tile views are up to date"; \
+	else \
+		mkdir -p $(TILE_VIEWS) && for corner in slow typical fast; do \
+			CORNER_NAME=$$corner PROJECT_ROOT=$(PROJECT_ROOT) FLOW_HOME=$(FLOW_HOME) \
+			DATABASE=$(TILE_RESULTS)/3_6_place_repair_timing.odb VIEWS=$(TILE_VIEWS) \
+			openroad -exit -no_splash -threads $(NUM_CORES) $(PROJECT_ROOT)/flow/abstract.tcl \
+			> $(TILE_VIEWS)/abstract_$$corner.log 2>&1 || exit 1; \
+		done; \
+	fi
+
+# top
+top-synth:
+	$(call refresh,$(TOP_RESULTS),$(TOP_STAGES))
+	$(call orfs,cva_top) $(TOP_RESULTS)/1_2_yosys.v
+
+top-floorplan: tile-abstract
+	$(call refresh,$(TOP_RESULTS),$(TOP_STAGES))
+	$(call orfs,cva_top) floorplan
+
+top-gpl: tile-abstract
+	$(call refresh,$(TOP_RESULTS),$(TOP_STAGES))
+	$(call orfs,cva_top) 3_3_place_gp
+
+top-place: tile-abstract
+	$(call refresh,$(TOP_RESULTS),$(TOP_STAGES))
+	$(call orfs,cva_top) place_repair_timing
+
+top-cts: tile-abstract
+	$(call refresh,$(TOP_RESULTS),$(TOP_STAGES))
+	$(call orfs,cva_top) cts
+
+# floorplan and scan check
+# CI places the tile only, so floorplan-check holds the tile, and the top is
+# checked by floorplan-check-top once it has been placed.
+floorplan-check:
+	LEVEL=cva_tile CONFIG=$(PROJECT_ROOT)/flow/cva_tile/config.mk DATABASE=$(TILE_RESULTS)/3_3_place_gp.odb \
+	openroad -exit -no_splash $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+
+floorplan-check-top:
+	LEVEL=cva_top CONFIG=$(PROJECT_ROOT)/flow/cva_top/config.mk DATABASE=$(TOP_RESULTS)/3_3_place_gp.odb \
+	openroad -exit -no_splash $(PROJECT_ROOT)/scripts/check_floorplan.tcl

@@ -1,0 +1,18 @@
+run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+001,cva_tile,synthesis,-122.0,-163115.4,-14.5,,,3669.7,30013,trial synthesis; LVT with SLVT 27.3%; 2612 flops; worst path rst through the test-mode reset bypass
+002,cva_tile,floorplan,-105.2,-101150.0,,,,3712.0,30017,floorplan repair_timing on rst bypass paths; fixed by a two-cycle rst in the flow mode
+003,cva_tile,global placement (failed),,,,,,,,scan_stitch.tcl stopped three times on Tcl faults (chain list format; expansion inside expr; a bracket); fixed in the hook
+004,cva_tile,placement,113.5,0.0,0.6,0.046,,3796.9,29353,outline 128.3 x 58.9 um at growth 1.10 gave 52.3% utilization; growth set to 1.00
+005,cva_tile,placement,79.9,0.0,0.8,0.259,,3795.4,29334,outline 120.1 x 57.2 um aspect 2.10; 57.5% utilization; SLVT 21.9%; 4 chains of 653
+006,cva_top,synthesis,,,,,,3264.4,25277,trial synthesis with the tile black-boxed; 5354 flops; 18 SRAMs and 8 tiles
+007,cva_top,floorplan (failed),,,,,,,,STA-0171 syntax error at the parameters of the black-boxed tile instances; parameters dropped in a canonicalize hook
+008,cva_top,floorplan,-173.5,-14434.7,,,,3271.7,25523,die 497.7 x 376.9 um aspect 1.32 at 46.0%; worst path into u_tile_0/rst before placement
+009,cva_top,detailed placement (failed),-589.2,-2257730.0,-15.5,1513.4,,4851.6,,three attempts; SE trees timed at functional speed and from hclk; wire buffers on scan_in over the line buffers (DPL-0036); taps inside the keep-out (DPL-0033)
+010,cva_tile,early check,,,,,,,,signoff --early on the placed tile with func and shift modes; sdc passes once the tile port budgets are given as [[timing.port]]
+011,cva_tile,placement,106.8,0.0,2.5,0.153,,3792.0,29302,final constraints (scan controls at the shift period in the flow); 57.4% utilization; SLVT 22.0%
+012,cva_top,placement,-220.6,-1335.5,0.2,1100.8,,4846.6,30890,legal; worst path into the tiles' rst with a 698 ps setup arc from the tile view
+013,cva_top,placement,-62.0,-431.0,0.0,1085.8,,4846.6,30890,tile views written with test_mode at 0 (rst setup 51 ps); worst path vout_ready through 10 levels to u_output/strip; 46.6% utilization; SLVT 5.6%
+014,cva_top,global route (outside the flow),,,,0,,,,placed top of run 013 routed globally without overflow; usage 13.6% overall and 23.9% on M6
+015,cva_top,early check,,,,,,,,signoff --early on the netlist and on the placed top with func and shift modes; passes with a [[macro]] entry for the tile and its slow typical and fast views
+016,cva_tile,clock tree,17.1,0.0,9.7,,,3986.9,30636,trial of pre_cts.tcl and post_cts.tcl; SDC read again with the tree built; 1502 hold buffers; setup skew 197.9 ps
+017,cva_top,placement,-13.4,-18.2,0.3,1138.9,,4335.7,30916,current RTL and scripts; 3 endpoints of the output stage from vout_ready; 46.6% utilization; SLVT 5.3%
