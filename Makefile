@@ -6,7 +6,17 @@ CASES := $(notdir $(patsubst %/,%,$(wildcard tests/cases/*/)))
 
 .PHONY: ci model-test cases-check cases function-tile function-top early-tile early-top floorplan-check
 
-ci: model-test cases-check four-state function-top function-tile tile-gpl early-tile floorplan-check scan-shift-tile tile-abstract top-synth early-top
+CI_STEPS := model-test cases-check four-state function-top function-tile tile-gpl early-tile floorplan-check scan-shift-tile tile-abstract top-synth early-top
+
+# each step runs even after a failure, and the closing line counts them
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # reference model
 model-test:
