@@ -640,84 +640,88 @@ Modes
 Floorplan and clocking
 ======================
 
-Figures marked "estimate, replaced after trial synthesis" rest on the cell
-counts of the plan. The flow derives the final outlines from the synthesized
-cell area with the same rules, and each aspect ratio may move within 10% of its
-stated value and each utilization within one point.
+The outlines are derived from the synthesized cell area. The flow computes
+them with the rules below, and each aspect ratio may move within 10% of its
+stated value and each utilization within one point. The figures come from the
+trial synthesis and placement runs recorded in runs/ (runs 001, 004, 006, 008,
+011 and 017).
 
 Tile
 ----
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 35 25
+   :widths: 45 30 25
 
    * - Item
      - Value
-     - Basis
-   * - cells
-     - 25,000, of them 2,612 flops
-     - flops from the RTL, cells an estimate replaced after trial synthesis
-   * - cell area (0.11 um2 a logic cell, 0.36 um2 a scan flop)
-     - 3,400 um2
-     - estimate, replaced after trial synthesis
-   * - area after scan, clock tree and repair
-     - 4,000 um2
-     - estimate, replaced after trial synthesis
-   * - outline at 58% utilization
-     - 6,900 um2
+     - Source
+   * - cells after synthesis, of them flops
+     - 30,013, 2,612
+     - run 001
+   * - cell area after synthesis
+     - 3,669.7 um2
+     - run 001
+   * - scan swap, 0.073 um2 a flop
+     - 190.4 um2
      - derived
-   * - height, an even number of 0.27 um rows
-     - 216 rows, 58.32 um
+   * - core at 58% utilization
+     - 6,648 um2
      - derived
-   * - width
-     - 118.3 um
+   * - rows of 0.27 um, an even number
+     - 208
      - derived
-   * - aspect ratio
-     - 2.03:1
-     - derived
+   * - die
+     - 120.10 x 57.24 um, 2.10:1
+     - run 005
+   * - utilization as placed
+     - 57.4%
+     - run 011
 
-A 2.2:1 tile would make the row of four tiles wider than the die (see Top
-below), so the tile is drawn near the low end of its aspect range. All pins are
-on the north edge on M5 and M3, ordered so that each group of window voxels
-sits over its adder tree. Signals route on M1 to M6. The clk pin drives a tree
-inside the tile, and the Liberty model of the tile carries its insertion delay
-to the top.
+A 2.2:1 tile makes a row of four tiles 490.8 um wide, and a die within 10% of
+1.3:1 at 46% then leaves under 20 um for channels and margins, so the tile is
+drawn at 2.1:1. All pins are on the north edge on M5 and M3, ordered so that
+each group of window voxels sits over its adder tree. Signals route on M1 to
+M6. The clk pin drives a tree inside the tile, and the Liberty model of the
+tile carries its insertion delay to the top.
 
 Top
 ---
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 35 25
+   :widths: 45 30 25
 
    * - Item
      - Value
-     - Basis
+     - Source
    * - eight tile outlines
-     - 55,200 um2
-     - estimate, replaced after trial synthesis
+     - 54,994 um2
+     - run 008
    * - 18 SRAMs
-     - 25,900 um2
+     - 25,887 um2
      - macro sizes
-   * - top cells, with about 3,000 hold cells
-     - 3,000 um2
-     - estimate, replaced after trial synthesis
-   * - die area at 46% utilization
-     - 182,700 um2
+   * - top cells after synthesis, with the scan swap
+     - 3,657 um2
+     - runs 006, 008
+   * - tile row (4 tiles, 3 channels of 4.32 um)
+     - 493.34 um
      - derived
-   * - tile row (4 tiles, 3 channels of 6 um, 4 um at each edge)
-     - 499.0 um
+   * - core at 46% utilization, rounded to a pair of rows
+     - 493.34 x 372.60 um
      - derived
    * - die
-     - 499.0 x 366.2 um, 1.36:1
-     - derived
-   * - spine between the tile rows (4 um at each edge)
-     - 241.6 um
-     - derived
+     - 497.66 x 376.92 um, 1.32:1
+     - run 008
+   * - spine between the tile rows
+     - 258.1 um
+     - run 008
    * - keep-out centre (45% of the width, 55% of the height)
-     - (224.6, 201.4) um
-     - derived
+     - (223.95, 207.31) um
+     - run 008
+   * - utilization as placed
+     - 46.6%
+     - run 017
 
 The tiles stand in two rows of four facing a horizontal spine. Tiles 0 to 3
 form the south row from west to east, unmirrored with their pins north. Tiles 4
@@ -730,7 +734,7 @@ logic:
   tile. The two bank bands take 2 x 84 um of the spine.
 - The line buffers stand three in each half at the west end, where vin enters,
   with the window builder between them and the centre.
-- The centre band, 73.6 um tall, holds the two window-buffer pairs, one on each
+- The centre band holds the two window-buffer pairs, one on each
   side of the keep-out. The window data register and the broadcast start beside
   it.
 - The share adder and the output stage sit east of the centre, with the output
