@@ -44,3 +44,4 @@ early-top: top-synth tile-abstract
 
 include flow/flow.mk
 include scripts/checks.mk
+include flow/backend.mk

@@ -33,15 +33,14 @@ endef
 
 TILE_STAGES = 1_1_yosys_canonicalize.rtlil:flow/cva_tile/config.mk \
 	2_1_floorplan.odb:flow/cva_tile/floorplan.tcl,flow/cva_tile/pins.tcl,flow/scan_swap.tcl \
-	3_3_place_gp.odb:flow/scan_stitch.tcl \
-	4_1_cts.odb:flow/pre_cts.tcl,flow/post_cts.tcl
+	3_3_place_gp.odb:flow/scan_stitch.tcl
 TOP_STAGES = 1_1_yosys_canonicalize.rtlil:flow/cva_top/config.mk,flow/cva_top/canonicalize.tcl \
 	2_1_floorplan.odb:flow/cva_top/floorplan.tcl,flow/cva_top/pins.tcl,flow/scan_swap.tcl \
 	2_2_floorplan_macro.odb:flow/cva_top/macros.tcl \
 	3_3_place_gp.odb:flow/scan_stitch.tcl \
 	4_1_cts.odb:flow/pre_cts.tcl,flow/post_cts.tcl
 
-.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-abstract
+.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-abstract
 .PHONY: top-synth top-floorplan top-gpl top-place top-cts
 .PHONY: floorplan-check floorplan-check-top
 
@@ -61,10 +60,6 @@ tile-gpl:
 tile-place:
 	$(call refresh,$(TILE_RESULTS),$(TILE_STAGES))
 	$(call orfs,cva_tile) place_repair_timing
-
-tile-cts:
-	$(call refresh,$(TILE_RESULTS),$(TILE_STAGES))
-	$(call orfs,cva_tile) cts
 
 tile-abstract: tile-place
 	@if [ -n "$$(find $(TILE_VIEWS)/cva_tile_fast.lib -newer $(TILE_RESULTS)/3_6_place_repair_timing.odb 2>/dev/null)" ] && \

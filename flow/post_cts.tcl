@@ -18,8 +18,11 @@ if {[info exists ::memory_clocks] && [llength $::memory_clocks]} {
                 continue
             }
             set inst [$iterm getInst]
-            if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
-                lappend pending [[$inst findITerm Y] getNet]
+            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
             } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[$inst getMaster] getName]]} {
                 dict set leaves [$net getName] [centre [$inst getBBox]]
             }

@@ -16,3 +16,4 @@ run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 015,cva_top,early check,,,,,,,,signoff --early on the netlist and on the placed top with func and shift modes; passes with a [[macro]] entry for the tile and its slow typical and fast views
 016,cva_tile,clock tree,17.1,0.0,9.7,,,3986.9,30636,trial of pre_cts.tcl and post_cts.tcl; SDC read again with the tree built; 1502 hold buffers; setup skew 197.9 ps
 017,cva_top,placement,-13.4,-18.2,0.3,1138.9,,4335.7,30916,current RTL and scripts; 3 endpoints of the output stage from vout_ready; 46.6% utilization; SLVT 5.3%
+018,cva_top,clock tree,-2081.3,-6281344.0,-1322.9,,,5415.8,50204,tile views from the placed tile give a 1206 ps clock insertion; 625 delay buffers; 5676 hold buffers; needs views from a tile with its tree
