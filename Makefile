@@ -30,10 +30,10 @@ cases-check:
 
 # sign-off function checks
 function-top:
-	$(SIGNOFF) run signoff/cva_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/function-top
+	$(SIGNOFF) run signoff/cva_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function-top
 
 function-tile:
-	$(SIGNOFF) run signoff/cva_tile.toml --only lock,design,bench,mutants -j 8 --out build/signoff/function-tile
+	$(SIGNOFF) run signoff/cva_tile.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function-tile
 
 # constraints before routing
 early-tile: tile-gpl
