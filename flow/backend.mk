@@ -29,18 +29,16 @@ tile-final:
 	$(tile_flow) finish
 
 # views from the routed tile, one corner a session
+# They are always written again, because tile-abstract writes the same files
+# from the placed tile, and a date alone can't tell the two apart.
 tile-views: tile-final
-	@if [ -n "$$(find $(TILE_VIEWS)/cva_tile_fast.lib -newer $(TILE_FINAL).spef 2>/dev/null)" ] && \
-		[ -z "$$(cd $(PROJECT_ROOT) && find flow/abstract.tcl constraints/cva_tile.sdc -newer $(TILE_VIEWS)/cva_tile_fast.lib)" ]; then \
-		echo "tile views are up to date"; \
-	else \
-		mkdir -p $(TILE_VIEWS) && for corner in slow typical fast; do \
-			CORNER_NAME=$$corner PROJECT_ROOT=$(PROJECT_ROOT) FLOW_HOME=$(FLOW_HOME) \
-			DATABASE=$(TILE_FINAL).odb SPEF=$(TILE_FINAL).spef VIEWS=$(TILE_VIEWS) \
-			openroad -exit -no_splash -threads $(TILE_CORES) $(PROJECT_ROOT)/flow/abstract.tcl \
-			> $(TILE_VIEWS)/abstract_$$corner.log 2>&1 || exit 1; \
-		done; \
-	fi
+	mkdir -p $(TILE_VIEWS)
+	for corner in slow typical fast; do \
+		CORNER_NAME=$$corner PROJECT_ROOT=$(PROJECT_ROOT) FLOW_HOME=$(FLOW_HOME) \
+		DATABASE=$(TILE_FINAL).odb SPEF=$(TILE_FINAL).spef VIEWS=$(TILE_VIEWS) \
+		openroad -exit -no_splash -threads $(TILE_CORES) $(PROJECT_ROOT)/flow/abstract.tcl \
+		> $(TILE_VIEWS)/abstract_$$corner.log 2>&1 || exit 1; \
+	done
 
 tile-signoff: tile-final
 	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/cva_tile.toml -j $(TILE_CORES) --out $(TILE_SIGNOFF)

@@ -41,7 +41,8 @@ TOP_STAGES = 1_1_yosys_canonicalize.rtlil:flow/cva_top/config.mk,flow/cva_top/ca
 	4_1_cts.odb:flow/pre_cts.tcl,flow/post_cts.tcl
 
 .PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-abstract
-.PHONY: top-synth top-floorplan top-gpl top-place top-cts
+.PHONY: top-synth top-views top-floorplan top-gpl top-place top-cts
+.PHONY: top-grt top-route top-final top-signoff flat-timing
 .PHONY: floorplan-check floorplan-check-top
 
 # tile
@@ -75,25 +76,69 @@ tile-abstract: tile-place
 	fi
 
 # top
+# The top runs on 8 threads whatever NUM_CORES says, as the tile's later
+# stages do, and reads the tile's views without building them, since those
+# come from the routed tile (tile-views).
+TOP_CORES = 8
+top_flow = $(call orfs,cva_top) NUM_CORES=$(TOP_CORES)
+TOP_FINAL = $(TOP_RESULTS)/6_final
+TOP_SIGNOFF = build/signoff/top-full
+
 top-synth:
 	$(call refresh,$(TOP_RESULTS),$(TOP_STAGES))
-	$(call orfs,cva_top) $(TOP_RESULTS)/1_2_yosys.v
+	$(top_flow) $(TOP_RESULTS)/1_2_yosys.v
 
-top-floorplan: tile-abstract
-	$(call refresh,$(TOP_RESULTS),$(TOP_STAGES))
-	$(call orfs,cva_top) floorplan
+top-views:
+	@for view in cva_tile.lef cva_tile_slow.lib cva_tile_typical.lib cva_tile_fast.lib; do \
+		test -f $(TILE_VIEWS)/$$view || { echo "top-views: $(TILE_VIEWS)/$$view is missing"; exit 1; }; \
+	done
 
-top-gpl: tile-abstract
+top-floorplan: top-views
 	$(call refresh,$(TOP_RESULTS),$(TOP_STAGES))
-	$(call orfs,cva_top) 3_3_place_gp
+	$(top_flow) floorplan
 
-top-place: tile-abstract
+top-gpl: top-views
 	$(call refresh,$(TOP_RESULTS),$(TOP_STAGES))
-	$(call orfs,cva_top) place_repair_timing
+	$(top_flow) 3_3_place_gp
 
-top-cts: tile-abstract
+top-place: top-views
 	$(call refresh,$(TOP_RESULTS),$(TOP_STAGES))
-	$(call orfs,cva_top) cts
+	$(top_flow) place_repair_timing
+
+top-cts: top-views
+	$(call refresh,$(TOP_RESULTS),$(TOP_STAGES))
+	$(top_flow) cts
+
+top-grt: top-views
+	$(call refresh,$(TOP_RESULTS),$(TOP_STAGES))
+	$(top_flow) grt
+
+top-route: top-views
+	$(call refresh,$(TOP_RESULTS),$(TOP_STAGES))
+	$(top_flow) route
+
+top-final: top-views
+	$(call refresh,$(TOP_RESULTS),$(TOP_STAGES))
+	$(top_flow) finish
+
+top-signoff: top-final
+	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/cva_top.toml -j $(TOP_CORES) --out $(TOP_SIGNOFF)
+
+# flat timing of both levels from their sign-off outputs
+FLAT_CORNERS = slow fast
+FLAT_MODES = func shift
+FLAT_OUT = $(PROJECT_ROOT)/build/flat_timing
+
+flat-timing:
+	@mkdir -p $(FLAT_OUT); failed=0; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+		CORNER=$$corner MODE=$$mode FLOW_HOME=$(FLOW_HOME) \
+		TILE_OUT=$(PROJECT_ROOT)/$(TILE_SIGNOFF) TOP_OUT=$(PROJECT_ROOT)/$(TOP_SIGNOFF) \
+		sta -no_splash -exit -threads $(TOP_CORES) $(PROJECT_ROOT)/scripts/flat_timing.tcl \
+			> $(FLAT_OUT)/$$mode-$$corner.log 2>&1 || failed=$$((failed + 1)); \
+		grep -h -e '^flat_timing' -e '^Error' $(FLAT_OUT)/$$mode-$$corner.log || echo "flat_timing $$mode $$corner: no result"; \
+	done; done; \
+	test $$failed -eq 0
 
 # floorplan and scan check
 # CI places the tile only, so floorplan-check holds the tile, and the top is

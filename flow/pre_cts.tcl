@@ -1,3 +1,8 @@
+# clock wires
+# The platform estimates every clock wire at 51 ohm/um. The tree is routed on
+# M4 to M6, so it is built and repaired with M5's 19 ohm/um.
+set_wire_rc -clock -layer M5
+
 # sram clock pins
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # well ahead of the registers, and their 50 ps hold would then need several

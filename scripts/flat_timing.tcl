@@ -1,13 +1,9 @@
-# usage: sta -exit scripts/flat_timing.tcl, with CORNER (slow or fast), MODE
-# (func or shift), TILE_OUT and TOP_OUT (the sign-off output folders of the two
-# levels) in the environment
 set root [file normalize [file dirname [info script]]/..]
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set tile_out $::env(TILE_OUT)
 set top_out $::env(TOP_OUT)
 set process [dict get {slow SS fast FF} $corner]
-set extraction [dict get {slow max fast min} $corner]
 
 # libraries
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -22,8 +18,8 @@ foreach vt {LVT SLVT} {
         }
     }
 }
-read_liberty $platform/lib/fakeram_256x128.lib
-read_liberty $platform/lib/fakeram7_64x256.lib
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
 
 # netlists of both levels, linked flat
 foreach file [list $tile_out/layout/final.v $top_out/layout/final.v] {
@@ -33,34 +29,60 @@ foreach file [list $tile_out/layout/final.v $top_out/layout/final.v] {
     read_verilog $file
 }
 link_design cva_top
+set tiles [get_cells -filter "ref_name == cva_tile" *]
+if {[llength $tiles] != 8} {
+    error "flat_timing: [llength $tiles] tile instances, not 8"
+}
 
 # parasitics, the tile's once for every copy
-proc spef_of {out corner} {
-    set files [glob -nocomplain $out/parasitics/*${corner}*.spef]
-    if {[llength $files] != 1} {
-        error "flat_timing: expected one $corner parasitics file in $out/parasitics, found [llength $files]"
+proc spef_of {out process} {
+    set file $out/parasitics/$process.spef
+    if {![file exists $file]} {
+        error "flat_timing: missing $file"
     }
-    return [lindex $files 0]
+    return $file
 }
 read_spef [spef_of $top_out $process]
 set tile_spef [spef_of $tile_out $process]
-foreach tile [get_cells u_tile_*] {
+foreach tile $tiles {
     read_spef -path [get_name $tile] $tile_spef
 }
+report_parasitic_annotation
 
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 source $root/constraints/cva_top.sdc
 set_propagated_clock [all_clocks]
 
-# results
+# whole design
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
-puts [format "flat_timing %s %s setup %.1f ps hold %.1f ps" $mode $corner $setup $hold]
-if {$setup < 0 || $hold < 0} {
-    puts "flat_timing: FAIL"
-    exit 1
+report_tns -max
+report_tns -min
+
+# across the tile ports
+proc worst_through {delay pins} {
+    set worst 1e30
+    foreach path [find_timing_paths -path_delay $delay -through $pins -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+set ports [get_pins -of_objects $tiles -filter "direction != internal"]
+set ports_setup [worst_through max $ports]
+set ports_hold [worst_through min $ports]
+report_checks -path_delay min -through $ports -format full_clock_expanded
+
+puts [format "flat_timing %s %s setup %.1f ps hold %.1f ps, at the tile ports setup %.1f ps hold %.1f ps" \
+    $mode $corner $setup $hold $ports_setup $ports_hold]
+
+# An empty path set gives an infinite slack, which is no pass.
+foreach slack [list $setup $hold $ports_setup $ports_hold] {
+    if {$slack < 0 || $slack > 1e6} {
+        puts "flat_timing: FAIL"
+        exit 1
+    }
 }
 puts "flat_timing: PASS"

@@ -21,7 +21,9 @@ set width 0.288
 set power_straps [expr {int(($core_height - 2.0) / $pitch) + 1}]
 set power_offset [expr {($core_height - ($power_straps - 1) * $pitch) / 2}]
 
-add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset 0.3
+# M5 runs at half the M6 pitch. At the full pitch the routed tile had a
+# static drop of 0.54% at its clock and hold buffers, over its limit of 0.5%.
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$pitch / 2}] -offset 0.3
 add_pdn_stripe -grid tile -layer M6 -width $width -pitch $pitch -nets VDD \
     -offset $power_offset -number_of_straps $power_straps
 add_pdn_stripe -grid tile -layer M6 -width $width -pitch $pitch -nets VSS \

@@ -66,10 +66,14 @@ export SCAN_CHAINS = clk 32 clk 33 clk 34 clk 35 clk 36 clk 37 clk 38 hclk 39
 export SCAN_CHAIN_LIMIT = 2000
 
 # clock tree
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_CONSTRAINTS = $(SDC_FILE)
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 
-# final report
+# final report and gds
+# The SRAMs have no layout in the kit, so they stay empty cells in the GDS.
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_report.tcl
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/cva_tile/results/asap7/cva_tile/base/6_final.gds
+export GDS_ALLOW_EMPTY = fakeram.*
