@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CASES := $(notdir $(patsubst %/,%,$(wildcard tests/cases/*/)))
 
-.PHONY: ci model-test cases-check cases function-tile function-top early-tile early-top floorplan-check
+.PHONY: ci signoff model-test cases-check cases function-tile function-top early-tile early-top floorplan-check
 
 CI_STEPS := model-test cases-check four-state function-top function-tile tile-gpl early-tile floorplan-check scan-shift-tile tile-abstract top-synth early-top
 
@@ -16,6 +16,19 @@ ci:
 		else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+SIGNOFF_STEPS := tile-signoff tile-views top-signoff flat-timing four-state scan-shift-tile scan-shift-top vt-share cell-count floorplan-check floorplan-check-top
+
+# every level from its sources to GDS, its sign-off run and the own checks;
+# the tile's views come from its routed database before the top is built
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # reference model

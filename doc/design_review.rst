@@ -94,16 +94,21 @@ that the design as built carries and the run that covers it.
        clock-to-output, up to five delay cells each if the SRAMs sat on a
        separate tree.
      - medium
-     - SRAM clock pins join the register tree, hold repair may use HB delay
-       cells and about 3,000 hold cells are counted in the top.
-     - hold at FF in the first full pass
+     - SRAM clock pins join the register tree, each through a clock buffer
+       of its own, and hold repair may use HB delay cells. The first pass
+       took 6,393 hold buffers, twice the estimate, because the SRAM clocks
+       still arrive 60 to 230 ps after the registers at SS.
+     - hold at FF after the top's clock tree (run 020: +6.5 ps into the
+       SRAM inputs); still open until the routed top is signed off
    * - R11
      - About 310 M6 tracks cross the keep-out against some 760 wires of
        broadcast, shares and weight writes.
      - low
      - The buses pass north and south of the keep-out, and the bank bands keep
        corridors of about 20 um free of macros on each side of its column.
-     - global-route congestion map of the top, floorplan check
+     - global-route usage around the keep-out (run 021: no signal on M2 to
+       M4 inside it, M6 at 32% of its tracks across the corridors, no
+       overflow), floorplan check
        (scripts/check_floorplan.py)
    * - R12
      - hresetn in the cycle in which clk captured the shadow cleared it under
