@@ -3,8 +3,7 @@ Tile clock tree, routing and first sign-off
 
 The tile was taken from placement to GDS with its own hooks for the later
 stages (``flow/cva_tile/cts.tcl``, ``post_cts.tcl`` and ``final.tcl``) and the
-targets of ``flow/backend.mk``. Runs 019 to 021 are one pass of the flow on
-8 threads.
+targets of ``flow/backend.mk``, in one pass of the flow on 8 threads.
 
 Clock tree
 ----------
@@ -73,4 +72,4 @@ The whole sign-off run on this layout failed two checks::
 
 Timing, clocks, routing, DRC, LVS, gate simulation and the rest passed, with
 setup +9.0 ps at SS and hold +16.4 ps at FF in func mode. The drop is fixed
-in run 022.
+in run 023.

@@ -17,6 +17,8 @@ run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 016,cva_tile,clock tree,17.1,0.0,9.7,,,3986.9,30636,trial of pre_cts.tcl and post_cts.tcl; SDC read again with the tree built; 1502 hold buffers; setup skew 197.9 ps
 017,cva_top,placement,-13.4,-18.2,0.3,1138.9,,4335.7,30916,current RTL and scripts; 3 endpoints of the output stage from vout_ready; 46.6% utilization; SLVT 5.3%
 018,cva_top,clock tree,-2081.3,-6281344.0,-1322.9,,,5415.8,50204,tile views from the placed tile give a 1206 ps clock insertion; 625 delay buffers; 5676 hold buffers; needs views from a tile with its tree
+019,cva_tile,final (GDS),9.0,0.0,16.4,0,0,4300.8,35541,own clock tree with BUFx12 and BUFx16f and M5 clock wires; 4902 hold buffers at a 20 ps margin; whole sign-off run fails ir (0.512% VDD 0.538% VSS)
 020,cva_top,clock tree,-349.9,-37003.1,6.5,,,5773.5,37982,routed tile views; SRAMs clocked through own buffers from the level above the leaves; 6393 hold buffers (5935 HB); scan_en bound into hclk fixed in the flow SDC; worst paths bank write data and wgt_valid into the loader's clock gates
 021,cva_top,global route,-432.4,-105629.0,-23.2,0,,5773.5,37982,converged after 10 extra iterations; no incremental repair; no antenna rules in the kit; detailed route not started with timing this far off
 022,cva_top,flat timing (trial),-349.5,,1.9,,,,,sta on both levels with the top at its tree and placement parasitics; tile ports setup +8.9 ps SS hold +7.7 ps FF; a tile SPEF scaled by 5 fails
+023,cva_tile,final (GDS),14.2,0.0,15.8,0,0,4300.6,35538,M5 straps at 2.7 um; drop 0.234% VDD 0.224% VSS; whole sign-off run passes; insertion 218.5 ps SS 133.0 ps FF
