@@ -27,3 +27,15 @@ loop variables of the tile's generate blocks, and the netlist reader accepts
 no parameters on an instance of a cell. A canonicalize hook now drops every
 parameter of the tile instances before synthesis. That is safe because the
 tile is built with its default ``COLUMNS`` only.
+
+Sizing
+------
+
+With the tile of run 001 the trial counts come to 8 x 30,013 + 25,277 =
+265,381 cells after synthesis, 23% over the planned 215,000. ``COLUMNS`` may
+be 1 to 3. One column halves the tile's MAC array but doubles the block time
+to 256 cycles, which misses the sustained throughput of one block per 128
+cycles. Three columns need a 192-bit weight word each cycle, which one
+256x128 bank cannot supply. ``COLUMNS`` therefore stays at 2, the only value
+that meets both the throughput and the memory plan, and the size above is
+carried as the design's.
