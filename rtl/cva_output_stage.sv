@@ -222,8 +222,9 @@ module cva_output_stage (
   end
 
   // end of layer
-  // the end-of-count terms are kept in registers, so vout_ready only selects
-  // between precomputed values and stays off the counters' compare chains
+  // the counters follow credit_return, the registered handshake, because
+  // synthesis folds an enable into the incrementer's carry and vout_ready
+  // then ran through it
   logic [8:0] row_word;
   logic [6:0] window_row;
   logic [7:0] strip;
@@ -262,7 +263,7 @@ module cva_output_stage (
         row_last <= 1'b0;
         window_last <= 1'b0;
         strip_last <= cfg_strips == 8'd1;
-      end else if (leave) begin
+      end else if (credit_return) begin
         row_word <= row_end ? 9'd0 : row_word + 9'd1;
         row_last <= row_next_last;
         if (strip_end) begin
@@ -275,7 +276,7 @@ module cva_output_stage (
           window_last <= window_next_last;
         end
       end
-      done <= leave & layer_end;
+      done <= credit_return & layer_end;
     end
   end
 
