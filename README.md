@@ -21,9 +21,12 @@ the window buffers on both sides of the keep-out.
 ## Targets and results
 
 Figures name the run that made them: `runs/runs.csv` and `runs/*.rst` for
-the flow, and the sign-off output folders for the checks. They come from
-commit COMMIT unless a row says otherwise. SRAM timing rests on a
-typical-only model and is an estimate.
+the flow, and the sign-off output folders for the checks. The tile's figures
+come from commit 4326deb, and the tile's RTL has not changed since. The top's
+flow figures come from the RTL before commit e8b3082. That commit and
+cffc2bb change the top's weight loader and output counters after its
+clock-tree run (run 020), and the bench figures are those of cffc2bb. SRAM
+timing rests on a typical-only model and is an estimate.
 
 | target | required | measured | source |
 |---|---|---|---|
@@ -31,16 +34,16 @@ typical-only model and is an estimate.
 | bit-exact against the model | every output word | 12 runs pass at both levels, 7 cases | `signoff --only bench` |
 | mutants | 26 of 30, 14 of 20 in control | top 29/30 and 19/20, tile 28/30 and 15/20 | `doc/verification.rst` |
 | coverage | 90% lines and branches | passes at both levels | `signoff --only coverage` |
-| compute clock | 888.89 ps at SS with 5% OCV, hold at FF | tile routed: WNS +9.0 ps; top placed: WNS -13.4 ps | runs 017, tile final report |
+| compute clock | 888.89 ps at SS with 5% OCV, hold at FF | tile signed off: setup +14.2 ps at SS, hold +15.8 ps at FF, extracted; top placed: -13.4 ps, after its tree and global route -432.4 ps (fixed in the RTL since, rerun pending) | tile `signoff` run 023; top runs 017, 021 |
 | tile outline | 58%, about 2.2:1, pins on one long edge | 57.4%, 120.10 x 57.24 um (2.10:1), all pins north | run 011, `make floorplan-check` |
 | top outline | 46%, about 1.3:1, channels at most 12 um | 46.6%, 497.66 x 376.92 um (1.32:1), channels 4.32 um | runs 008, 017, `make floorplan-check-top` |
 | keep-out | 20 x 20 um at 45% / 55%, no cells, no M1-M4 | placement and M1-M4 routing blockage at (223.95, 207.31) um, no cell inside | run 017, `make floorplan-check-top` |
 | SLVT share | at most 32% | tile 22.0%, top 5.3%, all levels 20.0% | `make vt-share`, run 017 |
 | size | about 215,000 cells, 18 SRAMs | 264,771 placed cells (+23%), 18 SRAMs | `make cell-count`, run 017 |
 | scan | chains of at most 2,000 flops | 4 chains of 653 a tile; 32 tile chains and 8 top chains, longest 684 | `make scan-shift-tile`, `scan-shift-top` |
-| static IR drop | 0.5% tile, 1.5% top | not measured yet | |
-| setup and hold, both modes, both corners, extracted | no negative slack | not measured yet at sign-off | |
-| DRC and LVS | no class beyond a stock block's | not measured yet | |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.234% VDD, 0.224% VSS; top not measured | tile `signoff` run 023 |
+| full sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 26 checks; top: not run, no routed layout | run 023 |
+| tile utilization after the tree and routing | | 64.7% (4,900 hold buffers where scan chains cross gated clock branches) | run 023 |
 
 ## Status
 
@@ -49,13 +52,16 @@ bit-exact reference model and its vectors, the RTL of both levels at full
 size (eight tiles, 18 SRAMs), the self-checking testbench with mutants and
 coverage, constraints for both levels and modes, and both levels placed on the
 designed floorplan at 888.89 ps with slow-corner setup slack no worse than
--44 ps. The tile has been routed to GDS.
+-44 ps. The tile is routed to GDS and its whole sign-off run passes
+(`make tile-signoff`, run 023).
 
-Open: the top's clock tree, routing and GDS; full sign-off at both levels
+Open: the top's detailed routing, GDS and whole sign-off run
 (`signoff/pending` lists each miss with its figure); flat timing across the
-hierarchy (`scripts/flat_timing.tcl`); the top's IR drop with each tile's own
-power; `make signoff` from a clean checkout; RTL freeze. The design is not
-signed off.
+hierarchy on the routed levels (`make flat-timing`, tried on the top's tree
+in run 022); the top's IR drop with each tile's own power; `make signoff`
+from a clean checkout; RTL freeze. The tile's hold repair takes 4,900
+buffers because scan chains cross gated clock branches, which lifts its
+utilization from 57.4% as placed to 64.7%. The design is not signed off.
 
 Known weaknesses are listed in `doc/verification.rst` (mutant survivors that
 no port shows, checks that rest on one workload). The trial cell count is 23%
