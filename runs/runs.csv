@@ -22,3 +22,4 @@ run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 021,cva_top,global route,-432.4,-105629.0,-23.2,0,,5773.5,37982,converged after 10 extra iterations; no incremental repair; no antenna rules in the kit; detailed route not started with timing this far off
 022,cva_top,flat timing (trial),-349.5,,1.9,,,,,sta on both levels with the top at its tree and placement parasitics; tile ports setup +8.9 ps SS hold +7.7 ps FF; a tile SPEF scaled by 5 fails
 023,cva_tile,final (GDS),14.2,0.0,15.8,0,0,4300.6,35538,M5 straps at 2.7 um; drop 0.234% VDD 0.224% VSS; whole sign-off run passes; insertion 218.5 ps SS 133.0 ps FF
+024,cva_top,clock tree,-88.2,-15279.9,-104.0,,,,,RTL of cffc2bb; loader and output-counter paths gone; worst setup line-buffer read into the slice register; hold repair inserted 9 buffers and left SRAM inputs -104 ps at FF, cause not found

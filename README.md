@@ -23,9 +23,10 @@ the window buffers on both sides of the keep-out.
 Figures name the run that made them: `runs/runs.csv` and `runs/*.rst` for
 the flow, and the sign-off output folders for the checks. The tile's figures
 come from commit 4326deb, and the tile's RTL has not changed since. The top's
-flow figures come from the RTL before commit e8b3082. That commit and
-cffc2bb change the top's weight loader and output counters after its
-clock-tree run (run 020), and the bench figures are those of cffc2bb. SRAM
+flow figures up to run 022 come from the RTL before commit e8b3082. That
+commit and cffc2bb change the top's weight loader and output counters after
+its clock-tree run (run 020). Run 024 and the bench figures are those of
+cffc2bb. SRAM
 timing rests on a typical-only model and is an estimate.
 
 | target | required | measured | source |
@@ -34,7 +35,7 @@ timing rests on a typical-only model and is an estimate.
 | bit-exact against the model | every output word | 12 runs pass at both levels, 7 cases | `signoff --only bench` |
 | mutants | 26 of 30, 14 of 20 in control | top 29/30 and 19/20, tile 28/30 and 15/20 | `doc/verification.rst` |
 | coverage | 90% lines and branches | passes at both levels | `signoff --only coverage` |
-| compute clock | 888.89 ps at SS with 5% OCV, hold at FF | tile signed off: setup +14.2 ps at SS, hold +15.8 ps at FF, extracted; top placed: -13.4 ps, after its tree and global route -432.4 ps (fixed in the RTL since, rerun pending) | tile `signoff` run 023; top runs 017, 021 |
+| compute clock | 888.89 ps at SS with 5% OCV, hold at FF | tile signed off: setup +14.2 ps at SS, hold +15.8 ps at FF, extracted; top placed: -13.4 ps; after its tree -349.9 ps (run 020), and -88.2 ps setup with -104.0 ps hold at FF after the RTL fixes (run 024) | tile `signoff` run 023; top runs 017, 020, 024 |
 | tile outline | 58%, about 2.2:1, pins on one long edge | 57.4%, 120.10 x 57.24 um (2.10:1), all pins north | run 011, `make floorplan-check` |
 | top outline | 46%, about 1.3:1, channels at most 12 um | 46.6%, 497.66 x 376.92 um (1.32:1), channels 4.32 um | runs 008, 017, `make floorplan-check-top` |
 | keep-out | 20 x 20 um at 45% / 55%, no cells, no M1-M4 | placement and M1-M4 routing blockage at (223.95, 207.31) um, no cell inside | run 017, `make floorplan-check-top` |
