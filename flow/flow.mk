@@ -38,7 +38,7 @@ TOP_STAGES = 1_1_yosys_canonicalize.rtlil:flow/cva_top/config.mk,flow/cva_top/ca
 	2_1_floorplan.odb:flow/cva_top/floorplan.tcl,flow/cva_top/pins.tcl,flow/scan_swap.tcl \
 	2_2_floorplan_macro.odb:flow/cva_top/macros.tcl \
 	3_3_place_gp.odb:flow/scan_stitch.tcl \
-	4_1_cts.odb:flow/pre_cts.tcl,flow/post_cts.tcl
+	4_1_cts.odb:flow/pre_cts.tcl,flow/post_cts.tcl,flow/sram_clocks.tcl
 
 .PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-abstract
 .PHONY: top-synth top-views top-floorplan top-gpl top-place top-cts
