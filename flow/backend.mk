@@ -5,8 +5,8 @@ SIGNOFF ?= signoff
 TILE_CORES = 8
 tile_flow = $(call orfs,cva_tile) NUM_CORES=$(TILE_CORES)
 
-TILE_LATE_STAGES = 4_1_cts.odb:flow/cva_tile/cts.tcl,flow/cva_tile/post_cts.tcl \
-	6_1_fill.odb:flow/cva_tile/final.tcl
+TILE_LATE_STAGES = $(call stage,4_1_cts.odb,$(TILE_CONFIG) constraints/cva_tile.sdc flow/cva_tile/cts.tcl flow/cva_tile/post_cts.tcl) \
+	$(call stage,6_1_fill.odb,$(TILE_CONFIG) flow/cva_tile/final.tcl)
 TILE_FINAL = $(TILE_RESULTS)/6_final
 TILE_SIGNOFF = build/signoff/tile-full
 
@@ -15,30 +15,36 @@ TILE_SIGNOFF = build/signoff/tile-full
 tile-cts:
 	$(call refresh,$(TILE_RESULTS),$(TILE_STAGES) $(TILE_LATE_STAGES))
 	$(tile_flow) cts
+	$(call stamp,$(TILE_RESULTS),$(TILE_STAGES) $(TILE_LATE_STAGES))
 
 tile-grt:
 	$(call refresh,$(TILE_RESULTS),$(TILE_STAGES) $(TILE_LATE_STAGES))
 	$(tile_flow) grt
+	$(call stamp,$(TILE_RESULTS),$(TILE_STAGES) $(TILE_LATE_STAGES))
 
 tile-route:
 	$(call refresh,$(TILE_RESULTS),$(TILE_STAGES) $(TILE_LATE_STAGES))
 	$(tile_flow) route
+	$(call stamp,$(TILE_RESULTS),$(TILE_STAGES) $(TILE_LATE_STAGES))
 
 tile-final:
 	$(call refresh,$(TILE_RESULTS),$(TILE_STAGES) $(TILE_LATE_STAGES))
 	$(tile_flow) finish
+	$(call stamp,$(TILE_RESULTS),$(TILE_STAGES) $(TILE_LATE_STAGES))
 
 # views from the routed tile, one corner a session
 # They are always written again, because tile-abstract writes the same files
-# from the placed tile, and a date alone can't tell the two apart.
+# from the placed tile. The stamp names the routed tile as their source.
 tile-views: tile-final
 	mkdir -p $(TILE_VIEWS)
+	rm -f $(TILE_VIEW_STAMP)
 	for corner in slow typical fast; do \
 		CORNER_NAME=$$corner PROJECT_ROOT=$(PROJECT_ROOT) FLOW_HOME=$(FLOW_HOME) \
 		DATABASE=$(TILE_FINAL).odb SPEF=$(TILE_FINAL).spef VIEWS=$(TILE_VIEWS) \
 		openroad -exit -no_splash -threads $(TILE_CORES) $(PROJECT_ROOT)/flow/abstract.tcl \
 		> $(TILE_VIEWS)/abstract_$$corner.log 2>&1 || exit 1; \
 	done
+	$(call view_sums,$(TILE_FINAL).odb $(TILE_FINAL).spef) > $(TILE_VIEW_STAMP)
 
 tile-signoff: tile-final
 	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/cva_tile.toml -j $(TILE_CORES) --out $(TILE_SIGNOFF)

@@ -20,25 +20,39 @@ TILE_VIEWS = $(PROJECT_ROOT)/build/cva_tile/views
 TILE_GPL_ODB = build/cva_tile/results/asap7/cva_tile/base/3_3_place_gp.odb
 TOP_SYNTH_V = build/cva_top/results/asap7/cva_top/base/1_2_yosys.v
 
-# ORFS does not know the hooks and settings below, so a stage whose own are
-# newer than its result is removed to have it run again.
-define refresh
-	@for stage in $(2); do \
-		result=$(1)/$${stage%%:*}; \
-		if [ -f $$result ] && [ -n "$$(cd $(PROJECT_ROOT) && find $$(echo $${stage#*:} | tr , ' ') -newer $$result)" ]; then \
-			echo "refresh: $$result is older than its settings"; rm -f $$result; \
-		fi; \
-	done
-endef
+# Every checkout gives the sources new dates, so a stage is judged by the
+# content of its inputs instead. Each tracked result keeps a stamp of its
+# inputs' sums beside it (<result>.inputs). flow/stamps.sh removes the first
+# stale result of a level and everything after it, and touches the others in
+# flow order so that ORFS, which goes by dates, leaves them alone.
+refresh = @cd $(PROJECT_ROOT) && STAMP_SETTINGS='$(FLOW_DONT_USE)' bash flow/stamps.sh check $(1) $(2)
+stamp = @cd $(PROJECT_ROOT) && bash flow/stamps.sh write $(1) $(2)
 
-TILE_STAGES = 1_1_yosys_canonicalize.rtlil:flow/cva_tile/config.mk \
-	2_1_floorplan.odb:flow/cva_tile/floorplan.tcl,flow/cva_tile/pins.tcl,flow/scan_swap.tcl \
-	3_3_place_gp.odb:flow/scan_stitch.tcl
-TOP_STAGES = 1_1_yosys_canonicalize.rtlil:flow/cva_top/config.mk,flow/cva_top/canonicalize.tcl \
-	2_1_floorplan.odb:flow/cva_top/floorplan.tcl,flow/cva_top/pins.tcl,flow/scan_swap.tcl \
-	2_2_floorplan_macro.odb:flow/cva_top/macros.tcl \
-	3_3_place_gp.odb:flow/scan_stitch.tcl \
-	4_1_cts.odb:flow/pre_cts.tcl,flow/post_cts.tcl,flow/sram_clocks.tcl
+# stage lists, result:input,input,...
+empty :=
+space := $(empty) $(empty)
+comma := ,
+stage = $(1):$(subst $(space),$(comma),$(strip $(2)))
+
+# the RTL files that each config.mk names
+level_rtl = $(addprefix rtl/,$(sort $(shell grep -o '[a-z0-9_]*\.sv' $(PROJECT_ROOT)/flow/$(1)/config.mk)))
+
+TILE_CONFIG = flow/cva_tile/config.mk
+TILE_STAGES = $(call stage,1_1_yosys_canonicalize.rtlil,$(TILE_CONFIG) $(call level_rtl,cva_tile) constraints/cva_tile.sdc) \
+	$(call stage,2_1_floorplan.odb,$(TILE_CONFIG) flow/cva_tile/floorplan.tcl flow/cva_tile/pins.tcl flow/scan_swap.tcl) \
+	$(call stage,2_4_floorplan_pdn.odb,$(TILE_CONFIG) flow/cva_tile/pdn.tcl) \
+	$(call stage,3_3_place_gp.odb,$(TILE_CONFIG) flow/scan_stitch.tcl)
+
+TOP_CONFIG = flow/cva_top/config.mk
+TILE_VIEW_FILES = $(addprefix build/cva_tile/views/,cva_tile.lef cva_tile_slow.lib cva_tile_fast.lib)
+TOP_STAGES = $(call stage,1_1_yosys_canonicalize.rtlil,$(TOP_CONFIG) $(call level_rtl,cva_top) constraints/cva_top.sdc flow/cva_top/canonicalize.tcl) \
+	$(call stage,1_synth.odb,$(TOP_CONFIG) $(TILE_VIEW_FILES)) \
+	$(call stage,2_1_floorplan.odb,$(TOP_CONFIG) flow/cva_top/floorplan.tcl flow/cva_top/pins.tcl flow/scan_swap.tcl) \
+	$(call stage,2_2_floorplan_macro.odb,$(TOP_CONFIG) flow/cva_top/macros.tcl) \
+	$(call stage,2_4_floorplan_pdn.odb,$(TOP_CONFIG) flow/cva_top/pdn.tcl) \
+	$(call stage,3_3_place_gp.odb,$(TOP_CONFIG) flow/scan_stitch.tcl) \
+	$(call stage,4_1_cts.odb,$(TOP_CONFIG) constraints/cva_top.sdc flow/pre_cts.tcl flow/post_cts.tcl flow/sram_clocks.tcl) \
+	$(call stage,6_1_fill.odb,$(TOP_CONFIG) flow/cva_top/final_report.tcl)
 
 .PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-abstract
 .PHONY: top-synth top-views top-floorplan top-gpl top-place top-cts
@@ -49,30 +63,43 @@ TOP_STAGES = 1_1_yosys_canonicalize.rtlil:flow/cva_top/config.mk,flow/cva_top/ca
 tile-synth:
 	$(call refresh,$(TILE_RESULTS),$(TILE_STAGES))
 	$(call orfs,cva_tile) synth
+	$(call stamp,$(TILE_RESULTS),$(TILE_STAGES))
 
 tile-floorplan:
 	$(call refresh,$(TILE_RESULTS),$(TILE_STAGES))
 	$(call orfs,cva_tile) floorplan
+	$(call stamp,$(TILE_RESULTS),$(TILE_STAGES))
 
 tile-gpl:
 	$(call refresh,$(TILE_RESULTS),$(TILE_STAGES))
 	$(call orfs,cva_tile) 3_3_place_gp
+	$(call stamp,$(TILE_RESULTS),$(TILE_STAGES))
 
 tile-place:
 	$(call refresh,$(TILE_RESULTS),$(TILE_STAGES))
 	$(call orfs,cva_tile) place_repair_timing
+	$(call stamp,$(TILE_RESULTS),$(TILE_STAGES))
+
+# The views keep a stamp of the scripts and the database they came from. The
+# routed tile's views from tile-views are taken as current here as well.
+TILE_VIEW_STAMP = $(TILE_VIEWS)/views.inputs
+view_sums = cd $(PROJECT_ROOT) && sha256sum flow/abstract.tcl constraints/cva_tile.sdc $(patsubst $(PROJECT_ROOT)/%,%,$(1))
 
 tile-abstract: tile-place
-	@if [ -n "$$(find $(TILE_VIEWS)/cva_tile_fast.lib -newer $(TILE_RESULTS)/3_6_place_repair_timing.odb 2>/dev/null)" ] && \
-		[ -z "$$(cd $(PROJECT_ROOT) && find flow/abstract.tcl constraints/cva_tile.sdc -newer $(TILE_VIEWS)/cva_tile_fast.lib)" ]; then \
+	@placed=$$($(call view_sums,$(TILE_RESULTS)/3_6_place_repair_timing.odb)); \
+	routed=$$($(call view_sums,$(TILE_FINAL).odb $(TILE_FINAL).spef) 2>/dev/null || true); \
+	recorded=$$(cat $(TILE_VIEW_STAMP) 2>/dev/null || true); \
+	if [ -n "$$recorded" ] && { [ "$$recorded" = "$$placed" ] || [ "$$recorded" = "$$routed" ]; }; then \
 		echo "tile views are up to date"; \
 	else \
+		rm -f $(TILE_VIEW_STAMP); \
 		mkdir -p $(TILE_VIEWS) && for corner in slow typical fast; do \
 			CORNER_NAME=$$corner PROJECT_ROOT=$(PROJECT_ROOT) FLOW_HOME=$(FLOW_HOME) \
 			DATABASE=$(TILE_RESULTS)/3_6_place_repair_timing.odb VIEWS=$(TILE_VIEWS) \
 			openroad -exit -no_splash -threads $(NUM_CORES) $(PROJECT_ROOT)/flow/abstract.tcl \
 			> $(TILE_VIEWS)/abstract_$$corner.log 2>&1 || exit 1; \
 		done; \
+		echo "$$placed" > $(TILE_VIEW_STAMP); \
 	fi
 
 # top
@@ -87,6 +114,7 @@ TOP_SIGNOFF = build/signoff/top-full
 top-synth:
 	$(call refresh,$(TOP_RESULTS),$(TOP_STAGES))
 	$(top_flow) $(TOP_RESULTS)/1_2_yosys.v
+	$(call stamp,$(TOP_RESULTS),$(TOP_STAGES))
 
 top-views:
 	@for view in cva_tile.lef cva_tile_slow.lib cva_tile_typical.lib cva_tile_fast.lib; do \
@@ -96,30 +124,37 @@ top-views:
 top-floorplan: top-views
 	$(call refresh,$(TOP_RESULTS),$(TOP_STAGES))
 	$(top_flow) floorplan
+	$(call stamp,$(TOP_RESULTS),$(TOP_STAGES))
 
 top-gpl: top-views
 	$(call refresh,$(TOP_RESULTS),$(TOP_STAGES))
 	$(top_flow) 3_3_place_gp
+	$(call stamp,$(TOP_RESULTS),$(TOP_STAGES))
 
 top-place: top-views
 	$(call refresh,$(TOP_RESULTS),$(TOP_STAGES))
 	$(top_flow) place_repair_timing
+	$(call stamp,$(TOP_RESULTS),$(TOP_STAGES))
 
 top-cts: top-views
 	$(call refresh,$(TOP_RESULTS),$(TOP_STAGES))
 	$(top_flow) cts
+	$(call stamp,$(TOP_RESULTS),$(TOP_STAGES))
 
 top-grt: top-views
 	$(call refresh,$(TOP_RESULTS),$(TOP_STAGES))
 	$(top_flow) grt
+	$(call stamp,$(TOP_RESULTS),$(TOP_STAGES))
 
 top-route: top-views
 	$(call refresh,$(TOP_RESULTS),$(TOP_STAGES))
 	$(top_flow) route
+	$(call stamp,$(TOP_RESULTS),$(TOP_STAGES))
 
 top-final: top-views
 	$(call refresh,$(TOP_RESULTS),$(TOP_STAGES))
 	$(top_flow) finish
+	$(call stamp,$(TOP_RESULTS),$(TOP_STAGES))
 
 top-signoff: top-final
 	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/cva_top.toml -j $(TOP_CORES) --out $(TOP_SIGNOFF)
