@@ -20,3 +20,22 @@ vt-share:
 
 cell-count:
 	openroad -exit -no_splash $(CHECKS_ROOT)/scripts/cell_count.tcl
+
+# global-route usage around the keep-out
+# The report reads the top's route.guide. Its own cases are checked first:
+# the good guide gives the counts worked out by hand, the bad one must fail.
+USAGE_CASE = --die 5.7 5.7 --keepout 0.5 0.5 1.14 --window 2.28 \
+	--layer M2 0.057 h --layer M3 0.057 v --adjustment 0.5
+
+.PHONY: route-usage route-usage-cases
+
+route-usage-cases:
+	$(PYTHON) $(CHECKS_ROOT)/scripts/route_usage.py $(CHECKS_ROOT)/tests/cases/route_usage/good.guide $(USAGE_CASE) \
+		| diff $(CHECKS_ROOT)/tests/cases/route_usage/good.expected -
+	! $(PYTHON) $(CHECKS_ROOT)/scripts/route_usage.py $(CHECKS_ROOT)/tests/cases/route_usage/bad.guide $(USAGE_CASE)
+
+route-usage: route-usage-cases
+	mkdir -p $(CHECKS_ROOT)/build/route_usage
+	$(PYTHON) $(CHECKS_ROOT)/scripts/route_usage.py $(TOP_RESULTS)/route.guide \
+		--die 497.664 377.46 --keepout 0.45 0.55 20 --window 60 --png-window 120 \
+		--png $(CHECKS_ROOT)/build/route_usage/top-congestion.png
