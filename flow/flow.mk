@@ -57,7 +57,7 @@ TOP_STAGES = $(call stage,1_1_yosys_canonicalize.rtlil,$(TOP_CONFIG) $(call leve
 .PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-abstract
 .PHONY: top-synth top-views top-floorplan top-gpl top-place top-cts
 .PHONY: top-grt top-route top-final top-signoff flat-timing
-.PHONY: floorplan-check floorplan-check-top
+.PHONY: floorplan-check floorplan-check-top floorplan-check-final
 
 # tile
 tile-synth:
@@ -184,4 +184,11 @@ floorplan-check:
 
 floorplan-check-top:
 	LEVEL=cva_top CONFIG=$(PROJECT_ROOT)/flow/cva_top/config.mk DATABASE=$(TOP_RESULTS)/3_3_place_gp.odb \
+	openroad -exit -no_splash $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+
+# the same targets on both final layouts
+floorplan-check-final:
+	LEVEL=cva_tile CONFIG=$(PROJECT_ROOT)/flow/cva_tile/config.mk DATABASE=$(TILE_RESULTS)/6_final.odb \
+	openroad -exit -no_splash $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+	LEVEL=cva_top CONFIG=$(PROJECT_ROOT)/flow/cva_top/config.mk DATABASE=$(TOP_RESULTS)/6_final.odb \
 	openroad -exit -no_splash $(PROJECT_ROOT)/scripts/check_floorplan.tcl

@@ -110,11 +110,12 @@ proc check {} {
     }
 
     # utilization of the core by cells and macros
+    # Fill and decap cells are left out, so a final layout reads as placed.
     set used 0.0
     set unplaced 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[string match FILLER* [$master getName]]} {
+        if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
             continue
         }
         if {![$inst isPlaced]} {

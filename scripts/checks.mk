@@ -1,7 +1,7 @@
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 PYTHON ?= python3
 
-.PHONY: four-state scan-shift-tile scan-shift-top vt-share cell-count
+.PHONY: four-state scan-shift-tile scan-shift-top vt-share cell-count vt-share-final cell-count-final scan-shift-final
 
 # checks that sign-off does not make
 # Each runs on the results at hand and fails when they are missing, so the
@@ -15,11 +15,24 @@ scan-shift-tile:
 scan-shift-top:
 	$(PYTHON) $(CHECKS_ROOT)/scripts/scan_shift.py cva_top
 
+scan-shift-final:
+	$(PYTHON) $(CHECKS_ROOT)/scripts/scan_shift.py cva_tile --odb $(TILE_RESULTS)/6_final.odb
+	$(PYTHON) $(CHECKS_ROOT)/scripts/scan_shift.py cva_top --odb $(TOP_RESULTS)/6_final.odb
+
 vt-share:
 	openroad -exit -no_splash $(CHECKS_ROOT)/scripts/vt_share.tcl
 
 cell-count:
 	openroad -exit -no_splash $(CHECKS_ROOT)/scripts/cell_count.tcl
+
+# the final layouts of both levels
+FINAL_DATABASES = TILE_DATABASE=$(TILE_RESULTS)/6_final.odb TOP_DATABASE=$(TOP_RESULTS)/6_final.odb
+
+vt-share-final:
+	$(FINAL_DATABASES) openroad -exit -no_splash $(CHECKS_ROOT)/scripts/vt_share.tcl
+
+cell-count-final:
+	$(FINAL_DATABASES) openroad -exit -no_splash $(CHECKS_ROOT)/scripts/cell_count.tcl
 
 # global-route usage around the keep-out
 # The report reads the top's route.guide. Its own cases are checked first:

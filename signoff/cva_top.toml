@@ -26,6 +26,11 @@ what = "unread_input"
 names = ["cfg_hburst", "cfg_hprot"]
 reason = "an AHB-Lite slave without bursts or protection ignores them, and the ports stay for the standard interface"
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_haddr[0]", "cfg_haddr[1]", "cfg_htrans[0]"]
+reason = "the registers are accessed as whole words, which AHB-Lite masters align, so the byte address bits are not decoded; htrans[0] only tells SEQ from NONSEQ, and a single-word slave treats both alike"
+
 # crossings
 [[crossing]]
 scheme = "reset"
@@ -36,7 +41,8 @@ reason = "asynchronous reset pin, synchronized and stretched in cva_reset_ctrl"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cdc.request", "u_cdc.hclk_in_reset"]
-reason = "request and hclk reset state into clk"
+gated_by = ["u_reset.stretched"]
+reason = "request and hclk reset state into clk; both stages are cleared by the stretched compute reset, which is synchronous to clk"
 
 [[crossing]]
 scheme = "synchroniser"
