@@ -17,7 +17,7 @@ scan-shift-top:
 
 scan-shift-final:
 	$(PYTHON) $(CHECKS_ROOT)/scripts/scan_shift.py cva_tile --odb $(TILE_RESULTS)/6_final.odb
-	$(PYTHON) $(CHECKS_ROOT)/scripts/scan_shift.py cva_top --odb $(TOP_RESULTS)/6_final.odb
+	$(PYTHON) $(CHECKS_ROOT)/scripts/scan_shift.py cva_top --odb $(TOP_RESULTS)/6_final.odb --tile-odb $(TILE_RESULTS)/6_final.odb
 
 vt-share:
 	openroad -exit -no_splash $(CHECKS_ROOT)/scripts/vt_share.tcl

@@ -56,6 +56,10 @@ def model_copies(flavors, folder):
         for name in MODEL_FILES:
             text = (MODELS / name).read_text()
             text = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavor}", text)
+            # The models have no delay, so behind a clock tree a flop could
+            # take its neighbour's new value in the same step. Each flop's
+            # output is given 10 ps to keep the shift order.
+            text = re.sub(r"^(\s*)buf \((QN?), (int_fwire_I?QN?)\);", r"\1buf #0.01 (\2, \3);", text, flags=re.M)
             copy = folder / f"{Path(name).stem}_{flavor}.v"
             copy.write_text(text)
             copies.append(copy)
@@ -294,7 +298,7 @@ def simulate(folder, sources, pattern, chains, cycles):
     return mismatches
 
 
-def check(level, database, netlist_path):
+def check(level, database, netlist_path, tile_database=None):
     folder = ROOT / "build" / "scan_shift" / level
     folder.mkdir(parents=True, exist_ok=True)
     started = time.time()
@@ -315,7 +319,7 @@ def check(level, database, netlist_path):
     masters = {master for master, _ in netlist.instances.values()}
     if "cva_tile" in masters:
         tile_folder = ROOT / "build" / "scan_shift" / "cva_tile"
-        write_netlist(placed_database("cva_tile"), tile_folder / "netlist.v")
+        write_netlist(Path(tile_database) if tile_database else placed_database("cva_tile"), tile_folder / "netlist.v")
         tile = Netlist(tile_folder / "netlist.v")
         masters |= {master for master, _ in tile.instances.values()}
         sources.append(tile_folder / "netlist.v")
@@ -391,9 +395,10 @@ def main():
     parser.add_argument("level", choices=["cva_tile", "cva_top"])
     parser.add_argument("--odb", help="database to check instead of the latest placed one")
     parser.add_argument("--netlist", help="netlist to check instead of one written from the database")
+    parser.add_argument("--tile-odb", help="tile database for the top's tiles instead of the latest placed one")
     args = parser.parse_args()
     try:
-        failures = check(args.level, args.odb, args.netlist)
+        failures = check(args.level, args.odb, args.netlist, args.tile_odb)
     except (Failure, OSError, subprocess.TimeoutExpired) as error:
         failures = [str(error)]
     for failure in failures:
