@@ -222,11 +222,14 @@ These checks are not part of sign-off. They are run through
        Z in every sample, both streams must finish and every AHB access must
        complete with OKAY within 16 wait states.
    * - scripts/scan_shift.py
-     - Traces every scan chain of the placed tile or top from scan_in to
-       scan_out, through buffers and inverters and through the tiles, and
+     - Traces every scan chain of the placed or final tile or top from scan_in
+       to scan_out, through buffers and inverters and through the tiles, and
        requires one clock a chain and at most 2000 flops. A 200-bit pattern is
        then shifted through the netlist with the kit cell models and compared
-       at scan_out.
+       at scan_out. The model copies give each flop output 10 ps, because the
+       zero-delay models let a flop behind a deeper branch of the clock tree
+       take its neighbour's new value in the same step. A tile netlist with
+       two SI nets swapped fails.
    * - scripts/vt_share.tcl
      - SLVT share of the standard cells of each placed level, and over eight
        tiles and the top, at most 32%. Fill, tap and decap cells are left out.
@@ -235,11 +238,25 @@ These checks are not part of sign-off. They are run through
        reported against 215,000. The top must hold 8 tiles and 18 SRAMs in
        all, and no cell may be unplaced.
    * - scripts/check_floorplan.tcl
-     - After the floorplan of a level: utilization within one point of its
-       target, aspect ratio within 10%, routing and supply layers, pin edges,
-       the 20 x 20 um keep-out with its cell and routing blockages, 8 tiles
-       with their orientations, channels of at most 12 um, and scan chains of
-       at most 2000 flops.
+     - On the placed or final layout of a level: utilization within one point
+       of its target (fill and decap left out), aspect ratio within 10%,
+       routing and supply layers, pin edges, the 20 x 20 um keep-out with its
+       cell and routing blockages, 8 tiles with their orientations, channels
+       of at most 12 um, and scan chains of at most 2000 flops.
+   * - scripts/keepout_shapes.py
+     - Reads the final DEF of the top with the LEFs, finds the keep-out as the
+       hard placement blockage of 20 x 20 um at 45% and 55% of the die, and
+       counts cell footprints and M1 to M4 wires, special shapes and via
+       enclosures that overlap it. Regular wires are taken as extended by half
+       their width. Its cases in ``tests/cases/keepout_shapes`` hold a clean
+       DEF with shapes that touch the edge, and a DEF with one cell, one
+       special M1 rail and one M2 wire inside, which must fail.
+   * - scripts/route_usage.py
+     - Counts the nets of the top's ``route.guide`` on each gcell and layer
+       against the derated tracks, in the keep-out, a 60 um window and the die,
+       and draws the window. Its cases in ``tests/cases/route_usage`` give the
+       counts worked out by hand (``good.expected``, written by the script and
+       compared with them), and a malformed guide must fail.
 
 
 Mutants and coverage

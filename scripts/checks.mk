@@ -52,3 +52,23 @@ route-usage: route-usage-cases
 	$(PYTHON) $(CHECKS_ROOT)/scripts/route_usage.py $(TOP_RESULTS)/route.guide \
 		--die 497.664 377.46 --keepout 0.45 0.55 20 --window 60 --png-window 120 \
 		--png $(CHECKS_ROOT)/build/route_usage/top-congestion.png
+
+# keep-out of the final top
+# The bad case must fail with status 1, since 2 means the script stopped on
+# its input.
+KEEPOUT_CASES = $(CHECKS_ROOT)/tests/cases/keepout_shapes
+KEEPOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
+	$(CHECKS_ROOT)/build/cva_tile/views/cva_tile.lef
+
+.PHONY: keepout-cases keepout-check
+
+keepout-cases:
+	$(PYTHON) $(CHECKS_ROOT)/scripts/keepout_shapes.py $(KEEPOUT_CASES)/good.def --lef $(KEEPOUT_CASES)/tiny.lef \
+		| diff $(KEEPOUT_CASES)/good.expected -
+	status=0; $(PYTHON) $(CHECKS_ROOT)/scripts/keepout_shapes.py $(KEEPOUT_CASES)/bad.def --lef $(KEEPOUT_CASES)/tiny.lef \
+		|| status=$$?; test $$status -eq 1
+
+keepout-check: keepout-cases
+	$(PYTHON) $(CHECKS_ROOT)/scripts/keepout_shapes.py $(TOP_RESULTS)/6_final.def --lef $(KEEPOUT_LEFS)
