@@ -94,22 +94,27 @@ that the design as built carries and the run that covers it.
        clock-to-output, up to five delay cells each if the SRAMs sat on a
        separate tree.
      - medium
-     - SRAM clock pins join the register tree, each through a clock buffer
-       of its own, and hold repair may use HB delay cells. The first pass
-       took 6,393 hold buffers, twice the estimate, because the SRAM clocks
-       still arrive 60 to 230 ps after the registers at SS.
-     - hold at FF after the top's clock tree (run 020: +6.5 ps into the
-       SRAM inputs); still open until the routed top is signed off
+     - SRAM clock pins join the register tree, each through a BUFx12 chain
+       of its own tapped 50 ps ahead of the registers' median at SS, and hold
+       repair may use HB delay cells. The first pass, with one buffer at each
+       pin, took 6,393 hold buffers because the SRAM clocks arrived 60 to
+       230 ps after the registers.
+     - hold at FF after the top's clock tree (run 025: +10.0 ps into the SRAM
+       inputs with 493 hold buffers); in the routed top's sign-off the worst
+       SRAM input holds by +7.6 ps at FF, and the 82 hold misses lie on the
+       broadcast and line-buffer registers
    * - R11
      - About 310 M6 tracks cross the keep-out against some 760 wires of
        broadcast, shares and weight writes.
      - low
      - The buses pass north and south of the keep-out, and the bank bands keep
        corridors of about 20 um free of macros on each side of its column.
-     - global-route usage around the keep-out (run 021: no signal on M2 to
-       M4 inside it, M6 at 32% of its tracks across the corridors, no
-       overflow), floorplan check
-       (scripts/check_floorplan.py)
+     - global-route usage around the keep-out (run 025, ``make route-usage``:
+       no signal on M2 to M4 inside it, M5 at 45% and M6 at 22% of their
+       tracks across it, M6 at 32% in the 60 um window, no overflow), and the
+       final top's keep-out (``make keepout-check``: no cell and no M1 to M4
+       shape). Hold at FF across the mirrored tile ports is -3.8 ps in flat
+       timing (run 025), still open
    * - R12
      - hresetn in the cycle in which clk captured the shadow cleared it under
        the capture, and a second START before the acknowledge rewrote it. A
@@ -128,7 +133,9 @@ that the design as built carries and the run that covers it.
      - The power of each tile from the sustained workload is applied at its M6
        supply pins in the analysis of the top, and the run fails when a tile
        has no value.
-     - top IR run
+     - top IR run (run 025: sign-off adds each tile's own 21.6 mW and reads
+       4.05% on VDD and 3.74% on VSS against 1.5%); still open, the top's grid
+       needs more straps and pins over the tile rows
    * - R14
      - rst_n after clk had acknowledged a START, but before hclk dropped the
        request, left the request high. After the reset clk started the layer

@@ -702,23 +702,23 @@ Top
      - 25,887 um2
      - macro sizes
    * - top cells after synthesis, with the scan swap
-     - 3,657 um2
-     - runs 006, 008
+     - 3,683 um2
+     - run 025
    * - tile row (4 tiles, 3 channels of 4.32 um)
      - 493.34 um
      - derived
    * - core at 46% utilization, rounded to a pair of rows
-     - 493.34 x 372.60 um
+     - 493.34 x 373.14 um
      - derived
    * - die
-     - 497.66 x 376.92 um, 1.32:1
-     - run 008
+     - 497.66 x 377.46 um, 1.32:1
+     - run 025
    * - spine between the tile rows
-     - 258.1 um
-     - run 008
+     - 258.7 um
+     - run 025
    * - keep-out centre (45% of the width, 55% of the height)
-     - (223.95, 207.31) um
-     - run 008
+     - (223.95, 207.60) um
+     - run 025
    * - utilization as placed
      - 46.6%
      - run 017
@@ -751,9 +751,20 @@ route on M1 to M7.
 
 clk enters on the south edge and drives one register tree that also reaches the
 18 SRAM clock pins and the eight tile clk pins. The SRAMs need 50 ps of hold,
-so their clock pins are balanced with the registers that drive them, and hold
-repair may use HB delay cells. hclk enters on the north edge and drives a small
-tree for the register interface and the hclk side of the crossing.
+so each is clocked through a BUFx12 chain of its own (one stage for every
+70 um), tapped from the register tree where it arrives 50 ps ahead of the
+registers' median at SS. Hold repair may use HB delay cells. hclk enters on the
+north edge and drives a small tree for the register interface and the hclk side
+of the crossing.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit cffc2bb, from which both levels were routed to GDS
+(tile run 023, top run 025). The outlines that the utilization targets give
+are a tile of 120.10 x 57.24 um and a die of 497.66 x 377.46 um (1.32:1). A
+later RTL change needs its reason from a report, a review finding or a failing
+test, and new runs of every level that it touches.
 
 
 Power

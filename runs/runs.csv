@@ -23,3 +23,4 @@ run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 022,cva_top,flat timing (trial),-349.5,,1.9,,,,,sta on both levels with the top at its tree and placement parasitics; tile ports setup +8.9 ps SS hold +7.7 ps FF; a tile SPEF scaled by 5 fails
 023,cva_tile,final (GDS),14.2,0.0,15.8,0,0,4300.6,35538,M5 straps at 2.7 um; drop 0.234% VDD 0.224% VSS; whole sign-off run passes; insertion 218.5 ps SS 133.0 ps FF
 024,cva_top,clock tree,-88.2,-15279.9,-104.0,,,,,RTL of cffc2bb; loader and output-counter paths gone; worst setup line-buffer read into the slice register; hold repair inserted 9 buffers and left SRAM inputs -104 ps at FF, cause not found
+025,cva_top,final (GDS),-13.3,-24.2,-12.6,0,0,5174.0,37030,SRAM clock chains; sign-off FAIL: hold 82 endpoints at FF, clock slew 263 pins at TT, port skew, 15-29 slew pins, IR 4.05%; flat timing -52.1 ps setup at the tile ports

@@ -12,57 +12,74 @@ round-half-up shift, optional ReLU and saturation, and streams the results
 out. The specification is `doc/specification.rst`, the ports and registers
 are in `doc/interface.rst`.
 
-![placed top](runs/top-placement.png)
+![routed top](runs/top-routed.png)
 
-The placed top (run 017): eight tiles in two rows facing the spine, the
+The routed top (run 025): eight tiles in two rows facing the spine, the
 weight banks beside each tile's pin edge, the line buffers at the west end,
-the window buffers on both sides of the keep-out.
+the window buffers on both sides of the keep-out. The placed top is in
+`runs/top-placement.png`, the routed tile in `runs/tile-routed.png` and the
+global-route usage around the keep-out in `runs/top-congestion.png`.
 
 ## Targets and results
 
 Figures name the run that made them: `runs/runs.csv` and `runs/*.rst` for
-the flow, and the sign-off output folders for the checks. The tile's figures
-come from commit 4326deb, and the tile's RTL has not changed since. The top's
-flow figures up to run 022 come from the RTL before commit e8b3082. That
-commit and cffc2bb change the top's weight loader and output counters after
-its clock-tree run (run 020). Run 024 and the bench figures are those of
-cffc2bb. SRAM
-timing rests on a typical-only model and is an estimate.
+the flow, and the sign-off output folders for the checks. The RTL is frozen
+at commit cffc2bb (see the specification, Floorplan and clocking). The tile's
+layout is that of run 023 and was rebuilt bit for bit from a clean checkout
+of commit 2e86545. The top's layout is that of run 025, made with the flow of
+commit 2e86545, whose later commits change only checks, records and the
+stage bookkeeping. The top's sign-off figures come from
+`signoff run signoff/cva_top.toml` on that layout (`build/signoff/top-full`,
+and the recorded run `build/signoff/top-full-record` with the configuration
+of commit 29bc029). SRAM timing rests on a typical-only model and is an
+estimate.
 
 | target | required | measured | source |
 |---|---|---|---|
 | throughput, sustained workload | one output block per 128 clk cycles | 128.00 cycles a block over two strips, vin always valid, vout always ready | bench `+test=workload`, `signoff --only bench` |
-| bit-exact against the model | every output word | 12 runs pass at both levels, 7 cases | `signoff --only bench` |
+| bit-exact against the model | every output word | 12 runs pass at both levels, 7 cases, and on the final netlists (gatesim) | sign-off `bench`, `gatesim` |
 | mutants | 26 of 30, 14 of 20 in control | top 29/30 and 19/20, tile 28/30 and 15/20 | `doc/verification.rst` |
-| coverage | 90% lines and branches | passes at both levels | `signoff --only coverage` |
-| compute clock | 888.89 ps at SS with 5% OCV, hold at FF | tile signed off: setup +14.2 ps at SS, hold +15.8 ps at FF, extracted; top placed: -13.4 ps; after its tree -349.9 ps (run 020), and -88.2 ps setup with -104.0 ps hold at FF after the RTL fixes (run 024) | tile `signoff` run 023; top runs 017, 020, 024 |
-| tile outline | 58%, about 2.2:1, pins on one long edge | 57.4%, 120.10 x 57.24 um (2.10:1), all pins north | run 011, `make floorplan-check` |
-| top outline | 46%, about 1.3:1, channels at most 12 um | 46.6%, 497.66 x 376.92 um (1.32:1), channels 4.32 um | runs 008, 017, `make floorplan-check-top` |
-| keep-out | 20 x 20 um at 45% / 55%, no cells, no M1-M4 | placement and M1-M4 routing blockage at (223.95, 207.31) um, no cell inside | run 017, `make floorplan-check-top` |
-| SLVT share | at most 32% | tile 22.0%, top 5.3%, all levels 20.0% | `make vt-share`, run 017 |
-| size | about 215,000 cells, 18 SRAMs | 264,771 placed cells (+23%), 18 SRAMs | `make cell-count`, run 017 |
-| scan | chains of at most 2,000 flops | 4 chains of 653 a tile; 32 tile chains and 8 top chains, longest 684 | `make scan-shift-tile`, `scan-shift-top` |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.234% VDD, 0.224% VSS; top not measured | tile `signoff` run 023 |
-| full sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 26 checks; top: not run, no routed layout | run 023 |
-| tile utilization after the tree and routing | | 64.7% (4,900 hold buffers where scan chains cross gated clock branches) | run 023 |
+| coverage | 90% lines and branches | passes at both levels | sign-off `coverage` |
+| compute clock, tile | 888.89 ps at SS with 5% OCV, hold at FF | setup +14.2 ps at SS, hold +15.8 ps at FF, extracted | tile sign-off, run 023 |
+| compute clock, top | the same | setup -13.3 ps at SS (3 endpoints), hold -10.5 ps at FF (82 endpoints), -12.6 ps at SS (1) | top sign-off, run 025 |
+| flat timing across the hierarchy | the same | func: setup -52.1 ps at SS at the tile ports, hold -12.6 ps at SS and -10.9 ps at FF (-3.8 ps across the tile ports); shift: hold -2.3 ps at FF | `make flat-timing`, run 025 |
+| tile outline | 58%, about 2.2:1, pins on one long edge | 57.4% placed, 64.7% final; 120.10 x 57.24 um (2.10:1); all pins north | runs 011, 023, `make floorplan-check-final` |
+| top outline | 46%, about 1.3:1, channels at most 12 um | 46.6% placed, 47.0% final; 497.66 x 377.46 um (1.32:1); channels 4.32 um | runs 017, 025, `make floorplan-check-final` |
+| keep-out | 20 x 20 um at 45% / 55%, no cells, no M1-M4 | centred at (223.95, 207.60) um; no cell and no M1-M4 shape inside the final top | `make keepout-check`, run 025 |
+| SLVT share | at most 32% | final: tile 18.7%, top 6.0%, all levels 17.2% | `make vt-share-final` |
+| size | about 215,000 cells, 18 SRAMs | 264,771 placed cells (+23%); 314,646 final (+46%), of them about 39,000 hold buffers in the tiles; 18 SRAMs | `make cell-count`, `make cell-count-final` |
+| scan | chains of at most 2,000 flops | 4 chains of 653 a tile; 32 tile chains and 8 top chains, longest 696; all shift on the final netlists | `make scan-shift-final` |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.234% VDD, 0.224% VSS; top 4.05% VDD, 3.74% VSS with each tile's own power | sign-off `ir`, runs 023 and 025 |
+| full sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (27 checks); top: not signed off, misses in `signoff/pending` | runs 023, 025 |
 
 ## Status
 
 Closed: the specification, interface and review table (`doc/`), the
 bit-exact reference model and its vectors, the RTL of both levels at full
-size (eight tiles, 18 SRAMs), the self-checking testbench with mutants and
-coverage, constraints for both levels and modes, and both levels placed on the
-designed floorplan at 888.89 ps with slow-corner setup slack no worse than
--44 ps. The tile is routed to GDS and its whole sign-off run passes
-(`make tile-signoff`, run 023).
+size (eight tiles, 18 SRAMs), frozen at cffc2bb, the self-checking testbench
+with mutants and coverage, constraints for both levels and modes, and both
+levels routed to GDS. The tile is signed off (`make tile-signoff`, run 023).
+The top has a routed database, a GDS and a whole sign-off run in both modes
+and at every corner, whose misses are each listed in `signoff/pending`.
 
-Open: the top's detailed routing, GDS and whole sign-off run
-(`signoff/pending` lists each miss with its figure); flat timing across the
-hierarchy on the routed levels (`make flat-timing`, tried on the top's tree
-in run 022); the top's IR drop with each tile's own power; `make signoff`
-from a clean checkout; RTL freeze. The tile's hold repair takes 4,900
-buffers because scan chains cross gated clock branches, which lifts its
-utilization from 57.4% as placed to 64.7%. The design is not signed off.
+Open, on the top (run 025): setup (-13.3 ps) and hold (-10.5 ps at FF on 82
+endpoints) after detailed routing, and in flat timing -52.1 ps setup on the
+tile reset and broadcast ports, which the tile's Liberty view does not show, 263 register clock pins over the 60 ps
+clock slew limit at TT, port skew of the weight input registers (80 ps
+against 44 ps), 15 to 29 signal pins over the 320 ps slew limit, and an IR
+drop of 4.05% against 1.5% once each tile draws its own power. The first
+four need a repair on the routed top. A scripted ECO was tried in run 025,
+and its incremental detailed route took up every net again, so no ECO is in
+the flow. The IR drop needs a denser top grid over the tile rows.
+
+Open elsewhere: `make signoff` from a clean checkout rebuilt the tile bit
+for bit with SIGNOFF PASS and the top identically through its clock tree,
+but its top detailed route was stopped by the machine running out of memory
+while other runs shared it, and a second start did not finish in the
+session. The tile's hold repair takes about 4,900 buffers because scan
+chains cross gated clock branches, which lifts its utilization from 57.4% as
+placed to 64.7% and the final cell count to 46% over the estimate. The design
+is not signed off.
 
 Known weaknesses are listed in `doc/verification.rst` (mutant survivors that
 no port shows, checks that rest on one workload). The trial cell count is 23%
@@ -80,12 +97,18 @@ the project's sign-off and is required.
 
 | target | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, case check, four-state check, `signoff --only lock,design,bench,mutants` at both levels, the tile through global placement with its early sign-off check, floorplan check and scan shift, the tile views, the top's synthesis and its early check |
+| `make ci` | the test command: model self-test, case check, the cases of the route-usage and keep-out scripts, four-state check, `signoff --only lock,design,bench,coverage,mutants` at both levels, the tile through global placement with its early sign-off check, floorplan check and scan shift, the tile views, the top's synthesis and its early check |
+| `make signoff` | every level from its sources to GDS, the whole sign-off run of each level, flat timing and the project's own checks on the final layouts |
 | `make model-test`, `make cases` | reference model self-test, regenerate `tests/cases/` |
-| `make tile-synth`, `tile-floorplan`, `tile-gpl`, `tile-place`, `tile-abstract` | tile flow stages and its timing views |
-| `make top-synth`, `top-floorplan`, `top-gpl`, `top-place` | top flow stages |
-| `make floorplan-check`, `floorplan-check-top` | floorplan, pin, keep-out and scan targets on the placed level |
-| `make four-state`, `scan-shift-tile`, `scan-shift-top`, `vt-share`, `cell-count` | the project's own checks of what sign-off does not measure |
+| `make tile-synth` ... `tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final`, `tile-views`, `tile-signoff` | tile flow stages, its timing views from the routed tile, one corner a session, and its sign-off run |
+| `make top-synth` ... `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-signoff` | top flow stages and its sign-off run |
+| `make flat-timing` | both levels' final netlists and parasitics in sta, setup and hold at SS and FF in both modes |
+| `make floorplan-check`, `floorplan-check-top`, `floorplan-check-final` | floorplan, pin, keep-out and scan targets on the placed or final levels |
+| `make four-state`, `scan-shift-final`, `vt-share-final`, `cell-count-final`, `keepout-check`, `route-usage` | the project's own checks of what sign-off does not measure |
+
+A flow stage is run again when the content of its inputs changes, not their
+dates: each tracked result keeps a stamp of its inputs' sums
+(`flow/stamps.sh`).
 
 `.ci/run` checks that the tools are present and runs `make ci`. Build output
 goes to `build/`, which is not committed.
