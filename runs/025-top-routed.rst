@@ -158,8 +158,10 @@ output by 35.9 ps. The top's sign-off, which reads the tile's Liberty view,
 showed none of these (its worst setup was -13.3 ps), so at SS the view is
 optimistic at the ports by at least 39 ps. Hold at FF across the tile ports is -3.8 ps
 (``u_tile_2/u_share/ps_data[12]`` into the share adder, a tile of the south
-row, not mirrored). sta also reported 1,480 drivers without parasitics; they
-were not traced in this run, so the flat figures may be optimistic there.
+row, not mirrored). sta also reported 1,480 drivers without parasitics. Listed with
+``report_parasitic_annotation -report_unannotated``, they are the outputs of
+the clock tree's dummy loads (334 in the top, 1,136 in the tiles) and the ten
+unread AHB inputs, none of which drives a load.
 
 Own checks on the final layouts
 -------------------------------
