@@ -2,7 +2,7 @@ SHELL := bash
 .SHELLFLAGS := -eu -o pipefail -c
 PYTHON ?= python3
 SIGNOFF ?= signoff
-CASES := $(notdir $(patsubst %/,%,$(wildcard tests/cases/*/)))
+CASES := $(notdir $(patsubst %/regs.hex,%,$(wildcard tests/cases/*/regs.hex)))
 
 .PHONY: ci signoff model-test cases-check cases function-tile function-top early-tile early-top floorplan-check
 

@@ -72,11 +72,14 @@ four need a repair on the routed top. A scripted ECO was tried in run 025,
 and its incremental detailed route took up every net again, so no ECO is in
 the flow. The IR drop needs a denser top grid over the tile rows.
 
-Open elsewhere: `make signoff` from a clean checkout rebuilt the tile bit
-for bit with SIGNOFF PASS and the top identically through its clock tree,
-but its top detailed route was stopped by the machine running out of memory
-while other runs shared it, and a second start did not finish in the
-session. The tile's hold repair takes about 4,900 buffers because scan
+Open elsewhere: `make signoff` from a clean checkout of commit 2e86545
+rebuilt the tile bit for bit with SIGNOFF PASS and the top with the same
+databases through its clock tree, but the top's detailed route was stopped
+when the machine ran out of memory beside other runs. A second start in that
+checkout ran the top again from synthesis, because that commit's date test
+took the rewritten tile views for new ones (the content stamps of later
+commits avoid this), and it could not finish in the session. So a complete
+rebuild from a clean checkout has not been shown yet. The tile's hold repair takes about 4,900 buffers because scan
 chains cross gated clock branches, which lifts its utilization from 57.4% as
 placed to 64.7% and the final cell count to 46% over the estimate. The design
 is not signed off.
