@@ -113,8 +113,9 @@ that the design as built carries and the run that covers it.
        no signal on M2 to M4 inside it, M5 at 45% and M6 at 22% of their
        tracks across it, M6 at 32% in the 60 um window, no overflow), and the
        final top's keep-out (``make keepout-check``: no cell and no M1 to M4
-       shape). Hold at FF across the mirrored tile ports is -3.8 ps in flat
-       timing (run 025), still open
+       shape). In flat timing (run 025) hold at FF is +6.8 ps across the
+       mirrored tiles' ports and -3.8 ps across an unmirrored tile's, still
+       open
    * - R12
      - hresetn in the cycle in which clk captured the shadow cleared it under
        the capture, and a second START before the acknowledge rewrote it. A

@@ -128,8 +128,13 @@ record                        no row for cva_top in runs/signoff.csv
 ============================  ==============================================
 
 The two configuration misses were stated in ``signoff/cva_top.toml``
-(commit 29bc029), the tile's run was recorded again, and the top's run was
-repeated with ``--record`` (``build/signoff/top-full-record``). Every other
+(commit 29bc029), the tile's run was recorded again (SIGNOFF PASS, figures
+unchanged in ``runs/signoff.csv``), and the top's run was repeated with
+``--record`` (``build/signoff/top-full-record``). A first attempt at that
+repeat was started while the tile's run was still writing its report, and
+its IR check then gave each tile 0 W without a note and read 2.38% on VSS.
+That attempt was stopped and started again once the tile's report was
+complete. Every other
 miss stands in ``signoff/pending`` with its figure.
 
 The IR drop is the one that review row R13 foresaw: with each tile drawing
@@ -149,6 +154,14 @@ parasitics in sta, the tile's SPEF once for each of the eight copies::
     flat_timing shift slow setup 7235.9 ps hold 16.8 ps, at the tile ports setup 7358.8 ps hold 16.8 ps
     flat_timing shift fast setup 7533.8 ps hold -2.3 ps, at the tile ports setup 7543.3 ps hold -2.3 ps
 
+A second run with the mirrored north row (tiles 4 to 7) reported on its own
+gave the same figures for the whole design and, at those tiles' ports::
+
+    flat_timing func slow at the mirrored tile ports setup -52.1 ps hold 45.0 ps
+    flat_timing func fast at the mirrored tile ports setup 74.7 ps hold 6.8 ps
+    flat_timing shift slow at the mirrored tile ports setup 7358.8 ps hold 207.4 ps
+    flat_timing shift fast at the mirrored tile ports setup 7543.3 ps hold 111.0 ps
+
 Three of the four runs fail. The worst setup path crosses into a tile: the
 stretched tile reset reaches ``u_tile_7/rst_port`` through a BUFx2 that
 drives the long wire to the north-east tile (149 ps on the first cell inside
@@ -158,7 +171,7 @@ output by 35.9 ps. The top's sign-off, which reads the tile's Liberty view,
 showed none of these (its worst setup was -13.3 ps), so at SS the view is
 optimistic at the ports by at least 39 ps. Hold at FF across the tile ports is -3.8 ps
 (``u_tile_2/u_share/ps_data[12]`` into the share adder, a tile of the south
-row, not mirrored). sta also reported 1,480 drivers without parasitics. Listed with
+row, not mirrored), and +6.8 ps across the mirrored tiles' ports. sta also reported 1,480 drivers without parasitics. Listed with
 ``report_parasitic_annotation -report_unannotated``, they are the outputs of
 the clock tree's dummy loads (334 in the top, 1,136 in the tiles) and the ten
 unread AHB inputs, none of which drives a load.

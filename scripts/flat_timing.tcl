@@ -75,11 +75,18 @@ set ports_setup [worst_through max $ports]
 set ports_hold [worst_through min $ports]
 report_checks -path_delay min -through $ports -format full_clock_expanded
 
+# The north row (tiles 4 to 7) is mirrored about x.
+set mirrored [get_pins -of_objects [get_cells {u_tile_4 u_tile_5 u_tile_6 u_tile_7}] -filter "direction != internal"]
+set mirrored_setup [worst_through max $mirrored]
+set mirrored_hold [worst_through min $mirrored]
+
 puts [format "flat_timing %s %s setup %.1f ps hold %.1f ps, at the tile ports setup %.1f ps hold %.1f ps" \
     $mode $corner $setup $hold $ports_setup $ports_hold]
+puts [format "flat_timing %s %s at the mirrored tile ports setup %.1f ps hold %.1f ps" \
+    $mode $corner $mirrored_setup $mirrored_hold]
 
 # An empty path set gives an infinite slack, which is no pass.
-foreach slack [list $setup $hold $ports_setup $ports_hold] {
+foreach slack [list $setup $hold $ports_setup $ports_hold $mirrored_setup $mirrored_hold] {
     if {$slack < 0 || $slack > 1e6} {
         puts "flat_timing: FAIL"
         exit 1

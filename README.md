@@ -42,7 +42,7 @@ estimate.
 | coverage | 90% lines and branches | passes at both levels | sign-off `coverage` |
 | compute clock, tile | 888.89 ps at SS with 5% OCV, hold at FF | setup +14.2 ps at SS, hold +15.8 ps at FF, extracted | tile sign-off, run 023 |
 | compute clock, top | the same | setup -13.3 ps at SS (3 endpoints), hold -10.5 ps at FF (82 endpoints), -12.6 ps at SS (1) | top sign-off, run 025 |
-| flat timing across the hierarchy | the same | func: setup -52.1 ps at SS at the tile ports, hold -12.6 ps at SS and -10.9 ps at FF (-3.8 ps across the tile ports); shift: hold -2.3 ps at FF | `make flat-timing`, run 025 |
+| flat timing across the hierarchy | the same | func: setup -52.1 ps at SS at the tile ports, hold -12.6 ps at SS and -10.9 ps at FF (-3.8 ps across the tile ports, +6.8 ps across the mirrored ones); shift: hold -2.3 ps at FF | `make flat-timing`, run 025 |
 | tile outline | 58%, about 2.2:1, pins on one long edge | 57.4% placed, 64.7% final; 120.10 x 57.24 um (2.10:1); all pins north | runs 011, 023, `make floorplan-check-final` |
 | top outline | 46%, about 1.3:1, channels at most 12 um | 46.6% placed, 47.0% final; 497.66 x 377.46 um (1.32:1); channels 4.32 um | runs 017, 025, `make floorplan-check-final` |
 | keep-out | 20 x 20 um at 45% / 55%, no cells, no M1-M4 | centred at (223.95, 207.60) um; no cell and no M1-M4 shape inside the final top | `make keepout-check`, run 025 |
