@@ -134,7 +134,12 @@ unchanged in ``runs/signoff.csv``), and the top's run was repeated with
 repeat was started while the tile's run was still writing its report, and
 its IR check then gave each tile 0 W without a note and read 2.38% on VSS.
 That attempt was stopped and started again once the tile's report was
-complete. Every other
+complete. The recorded run ended with::
+
+    SIGNOFF OPEN cva_top (not signed off): 25 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+with the same figures as the first run for every open item, and its figures
+are in ``runs/signoff.csv``. Every other
 miss stands in ``signoff/pending`` with its figure.
 
 The IR drop is the one that review row R13 foresaw: with each tile drawing

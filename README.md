@@ -50,7 +50,7 @@ estimate.
 | size | about 215,000 cells, 18 SRAMs | 264,771 placed cells (+23%); 314,646 final (+46%), of them about 39,000 hold buffers in the tiles; 18 SRAMs | `make cell-count`, `make cell-count-final` |
 | scan | chains of at most 2,000 flops | 4 chains of 653 a tile; 32 tile chains and 8 top chains, longest 696; all shift on the final netlists | `make scan-shift-final` |
 | static IR drop | 0.5% tile, 1.5% top | tile 0.234% VDD, 0.224% VSS; top 4.05% VDD, 3.74% VSS with each tile's own power | sign-off `ir`, runs 023 and 025 |
-| full sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (27 checks); top: not signed off, misses in `signoff/pending` | runs 023, 025 |
+| full sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (26 checks, recorded again in this commit's `runs/signoff.csv`); top: SIGNOFF OPEN, 25 checks pass, ir, slack, clocks and electrical open in `signoff/pending` | runs 023, 025 |
 
 ## Status
 
