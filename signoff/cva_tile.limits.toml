@@ -21,3 +21,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at RTL freeze, 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6875

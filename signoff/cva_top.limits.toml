@@ -82,3 +82,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_cycles_per_block"
 max = 128
+
+# outline at RTL freeze, 46% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 187850
