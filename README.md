@@ -143,5 +143,8 @@ A flow stage is run again when the content of its inputs changes, not their
 dates: each tracked result keeps a stamp of its inputs' sums
 (`flow/stamps.sh`).
 
-`.ci/run` checks that the tools are present and runs `make ci`. Build output
-goes to `build/`, which is not committed.
+`.ci/run` installs whatever is missing of Debian's `make` and `time` with
+apt-get, and of NumPy and PyYAML for `python3` and PyYAML for the flow's
+Python (`$PYTHON_EXE`, or `/usr/bin/python3` when it is unset) with pip. It
+then checks that the other tools and the ASAP7 platform are present and runs
+`make ci`. Build output goes to `build/`, which is not committed.
