@@ -2,11 +2,14 @@
 Shebelle-CVA verification
 =========================
 
-Shebelle-CVA is verified at the ports of ``cva_top`` by one self-checking
+Shebelle-CVA is verified at the ports of ``cva_top`` by a self-checking
 SystemVerilog testbench, ``tb/cva_top_tb.sv``. The same testbench serves both
 sign-off levels. For ``cva_tile`` it runs with the tile as
-``dut.u_tile_0``, so every tile result comes from the top ports. The
-testbench never reaches inside the design, calls no DPI and writes no file.
+``dut.u_tile_0``. A second testbench, ``tb/cva_tile_tb.sv``, drives the ports
+of one ``cva_tile`` directly and runs in the tile's sign-off as an extra
+bench. Neither testbench refers to a signal inside the design, calls DPI or
+writes a file. Only the clock-gate checks built with the tile testbench are
+bound into modules of the tile.
 
 
 Testbench
@@ -61,6 +64,18 @@ At R = 6, vin_ready may drop only before the first word of a plane (while no
 line buffer is free), or while row 3 of a strip arrives and for the first two
 words of row 4. Only row 3 shares a buffer with the window builder, and the
 last words of row 3 can still wait in the two-word write queue.
+
+``tb/exception_checks.sv``, instantiated in the testbench on clk, rst_n,
+scan_en and test_mode, holds the stimulus to the assumptions of the timing
+exceptions (specification, Constraints). Its assertions fail a run when
+scan_en or test_mode changes within 11 clk cycles of its last change, when
+rst_n is low on fewer than 3 rising clk edges, or when rst_n changes with
+test_mode set other than in the first half of a low clk phase. Each was seen
+to fail once on a copy of the testbench that adds a bad stimulus to the
+reset_both run: scan_en high for 5 cycles, rst_n low for 2 cycles, and rst_n
+falling 50 ps after a rising clk edge under test_mode. The twelve runs pass
+with the checks in place at both levels (design and bench checks,
+``build/signoff/bench-top-1`` and ``bench-tile-1``).
 
 
 Runs
@@ -129,6 +144,109 @@ twelve together, against a budget of 40 s.
      - backpressure, shift_zero_relu
      - Configuration writes during a layer, LOAD and START right after DONE,
        the second layer with the new configuration
+
+
+Tile testbench
+==============
+
+``tb/cva_tile_tb.sv`` instantiates ``cva_tile`` alone. It drives clk at the
+period given by ``+period_ns`` and every input on the falling edge of clk, and
+samples ps_valid and ps_data on the falling edge as well. The testbench
+generates each group of 16 channels and computes its 16 expected shares from
+the arithmetic of the specification (BT, weight byte 8 col + l, AT) for the
+tile_index that it drives. The wt_data word of a channel is driven two cycles
+after its bc_valid. In every other cycle bc_data and wt_data carry random
+words, and while rst is high bc_valid, bc_first and bc_last are random too.
+scan_en is held at 0. A run ends with ``BENCH PASS`` when every expected share
+has arrived, and a watchdog fails it after 100 us.
+
+The tile samples rst into its rst port register, so its internal reset clears
+the outputs at the rising edge of clk after the first one that samples rst
+high. Under test_mode the internal reset is rst itself and clears them at
+that first edge. In the table, cycle n is the clk cycle in which bc_last is driven.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Port
+     - Check
+   * - ps_valid, ps_data
+     - Share s of a group (s = 0 to 15) is on ps_data with ps_valid high in
+       cycle n + 9 + s
+   * - ps_valid
+     - 0 in every other cycle
+   * - ps_data
+     - Unchanged from the previous cycle while ps_valid is 0, since the ps port
+       register loads only shares
+   * - ps_valid, ps_data
+     - Both 0 after every edge at which the internal reset is high, so ps_data
+       holds 0 until the next share. Shares due after that edge are dropped,
+       and shares due before it must still arrive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - Contents
+   * - test=groups seed=1
+     - 16 rounds of four groups. tile_index is 0, 4, 1, 5, 2, 6, 3 and 7 in
+       the first eight rounds, so bit 2 flips at every change, and random in
+       the others. It changes only while the tile is idle. Groups follow back
+       to back, after one idle cycle or after 2 to 21. The data are random
+       bytes, bytes of -128 and 127 only, voxels of full magnitude with the
+       signs of one position's BT product and equal weights (an accumulator
+       near 2^21), or mostly zero bytes. 64 groups and 1,024 shares.
+   * - test=resets seed=2
+     - rst of 1 to 4 cycles at each offset from 0 to 59 cycles after the first
+       channel of two back-to-back groups, so that it falls within either
+       group, on bc_last and during the shares of both. Every third case runs
+       under test_mode. A new group follows at the first cycle that the tile
+       samples out of reset. Then a reset of 40 cycles and one while idle. 134
+       groups, 1,669 shares and 63 resets.
+
+The two runs simulate 6,296 clk cycles together, in 0.15 s and 0.47 s (the
+coverage runs of ``build/signoff/bench-tile-1``).
+``signoff/cva_tile.toml`` lists the testbench as an ``[[extra_bench]]``.
+Sign-off counts an extra bench in coverage and mutants. The bench check runs
+only the testbench of ``designs/cva_tile.json``, and at a release the top
+testbench alone must meet the bars.
+
+The testbench was seen to fail on a copy in which the expected value of share
+5 is one too high. Both runs stop with ``BENCH FAIL`` at the first share 5
+(cycle 38, ``ps_data is 0x000a135, expected 0x000a136`` in test=groups). The
+copy was built with the Verilator command of sign-off and is not kept.
+
+Both runs also pass on the tile's synthesized and final netlists of
+``build/signoff/tile-full`` (run 023), from three random starts and from all
+ones, with the cell models of that run's gatesim check. These simulations
+were run by hand with the Verilator command of sign-off, and sign-off's own
+gatesim check was not run with the tile testbench.
+
+Clock-gate checks
+-----------------
+
+``tb/cva_gate_checks.sv`` binds a hold check to each clock-gated register
+bank of ``cva_mac`` (partial products, product, total and snapshot),
+``cva_input_transform`` (both stages) and ``cva_share_unit`` (the pair, quad
+and ps_data registers). The check reads the enable, reset and test enable of
+the bank's gate at the rising edge of clk, as the gate's latch holds them, and
+fails the run with ``$error`` if the bank changes across an edge at which all
+three were low. It is built with the tile testbench only. The tile's own bc
+and wt port registers are not checked, because the mutant runs replace
+``cva_tile`` by a flattened netlist that lacks their names, and a bind into
+it would stop the build.
+
+The checks act wherever the tile is simulated from its RTL, as in the
+coverage runs and in copies of the RTL. They have no instance in the mutant
+runs of sign-off, whose mutated tile is one flattened module with unnamed
+registers and contains no ``cva_mac``, ``cva_input_transform`` or
+``cva_share_unit``. They therefore do not change the mutant figures. In RTL
+copies with the accumulate gate of all 16 MAC units held open (tile 101) or
+with its reset term inverted (tile 107), both runs fail with ``$error`` from
+``u_mac.u_accumulate_hold`` at 28 ns, while the port checks pass. Tile 110
+raises every MAC enable at once, so the checks pass on it.
 
 
 Vectors and reference model
@@ -270,37 +388,52 @@ testbench before the checks of the workload run were added, with
 checks, using ``--only lock,design,bench,mutants -j 4``
 (``build/signoff/survivors-top``
 and ``build/signoff/survivors-tile``). All twelve runs pass at both levels
-in both. Coverage was taken only in the first run.
+in both. Coverage was taken only in the first run. A third run, of the tile
+only, added the tile testbench as an extra bench and ran
+``signoff run signoff/cva_tile.toml --only
+lock,design,bench,coverage,mutants -j 4`` (``build/signoff/bench-tile-1``). Every
+check passed, and both tile runs pass with no mutant. The top was not run
+again, because the tile testbench and its checks are not part of the top's
+testbench.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 16 16 18
+   :widths: 26 14 14 16 16 14
 
    * - Figure
      - cva_top, first
      - cva_top, second
-     - cva_tile, both
+     - cva_tile, first and second
+     - cva_tile, third
      - Bar
    * - Lines covered
      - 780 of 786
      -
+     - 146 of 146
      - 146 of 146
      - 90%
    * - Branches covered
      - 309 of 316
      -
      - 58 of 58
+     - 58 of 58
      - 90%
    * - Mutants caught, all modules
      - 27 of 30
      - 29 of 30
      - 28 of 30
+     - 29 of 30
      - 26 of 30
    * - Mutants caught, control logic
      - 17 of 20
      - 19 of 20
      - 14 of 20, then 15 of 20
+     - 17 of 20
      - 14 of 20
+
+In the third run the tile testbench catches tile mutants 16, 102 and 103. The
+top testbench alone, which is what binds at a release, still catches 28 of 30
+and 15 of 20 there, and covers every line and branch of the tile by itself.
 
 A mutant that sign-off proves equivalent, or sets aside because it changes
 only unused reads, idle RAM pins or scan mode, is replaced by a new draw. The
@@ -319,8 +452,11 @@ Each survivor of the first run was rebuilt by hand in a copy of the RTL, with
 the change confined to the instance that sign-off names, and run through all
 twelve runs. A survivor that changes a behaviour of the specification has a
 check that fails on it. The others change nothing that a port of ``cva_top``
-can show, for the reason given. The numbers are those of ``mutants.csv``, and
-the verdict is that of the second run.
+can show, for the reason given. The numbers are those of ``mutants.csv``. The
+verdict is that of the second run at the top and of the third run for the
+tile. The tile survivors were also rebuilt, applied to every MAC unit where
+sign-off names one, and run through both tile runs with and without the
+clock-gate checks.
 
 .. list-table::
    :header-rows: 1
@@ -379,35 +515,38 @@ the verdict is that of the second run.
        alone. The reset value is never added.
    * - tile 16
      - ``cva_share_unit.sv:171``, ps_valid is 1 during rst
-     - survived
-     - The top takes a share only when all eight ps_valid are 1, and the
-       other seven tiles are in reset at the same time. The ps_valid of one
-       tile is not visible at the top ports, so only a testbench of the tile
-       alone could catch it.
+     - caught by cva_tile_tb test=groups
+     - ps_valid is 1 at the first check in reset (cycle 2). Through
+       ``cva_top`` it does not show, because the top takes a share only when
+       all eight ps_valid are 1 and the other seven tiles are in reset at the
+       same time.
    * - tile 101
      - ``cva_clock_gate.sv:12``, accumulate gate of column 1 position 2 held
        open
-     - survived
+     - survived, caught by the clock-gate checks in RTL
      - total also adds the held product between groups, and bc_first
        restarts it at the next group. The snapshot takes the sum of channel 15
        only.
    * - tile 102
      - ``cva_clock_gate.sv:12``, ps_data gate held open
-     - survived
-     - ps_data reloads the held quad value between sequences, which equals its
-       last share, as long as tile_index is constant (it is tied to t in the
-       top).
+     - caught by cva_tile_tb test=groups
+     - ps_data reloads the held quad value between sequences. That equals the
+       last share until tile_index changes, and then ps_data changes while
+       ps_valid is 0 (cycle 103 in the RTL copy).
    * - tile 103
      - ``cva_tile.sv:31``, internal reset of the tile stuck at 0
-     - survived, caught by four_state.py
-     - Every register of the tile is rewritten by the next group before it is
-       read, and its shares are ignored while the other tiles are in reset.
-       The four-state check reports u_tile_0.ps_valid unknown in all 34 reset
-       samples and in every later phase.
+     - caught by cva_tile_tb test=groups
+     - ps_valid and ps_data keep their start values through rst (all ones in
+       the mutant runs, so the first check in reset fails). From a start of
+       zeros, the random channels presented while rst is high still produce
+       shares. Through ``cva_top`` every register is rewritten by the next
+       group before it is read, and the shares are ignored while the other
+       tiles are in reset. four_state.py also reports u_tile_0.ps_valid
+       unknown in all 34 reset samples.
    * - tile 107
      - ``cva_clock_gate.sv:12``, reset inverted in the accumulate gate of
        column 1 position 4
-     - survived
+     - survived, caught by the clock-gate checks in RTL
      - As tile 101 outside reset. total is then not reset, which bc_first makes
        harmless as for tile 8.
    * - tile 110
@@ -415,7 +554,8 @@ the verdict is that of the second run.
      - survived
      - The multiply, product and accumulate registers load on every cycle.
        The snapshot is still taken on bc_last and total restarts on bc_first,
-       so the shares are unchanged.
+       so the shares are unchanged. Every enable of the MAC gates is then 1,
+       so the clock-gate checks pass as well.
    * - tile 112
      - ``cva_clock_gate.sv:12``, reset inverted in the product gate of column 0
        position 1
@@ -424,7 +564,10 @@ the verdict is that of the second run.
        reset. Accumulation reads it one cycle after a load that the original
        also makes.
 
-No survivor of the second run is new. The tile survivors other than 103 show
-only with inputs that the top never applies (a group without bc_first, a
-changing tile_index) or at the tile ports during reset, which the testbench
-cannot observe through ``cva_top``.
+No survivor of the second or third run is new. Tile survivors 8, 101, 107 and
+110 are the ones that no test can show. They change no output of the tile for
+any input that the interface allows, because every group is 16 channels back
+to back that begin with bc_first, and they would show only with a group
+without bc_first or with gaps inside a group. The clock-gate checks catch 101
+and 107 in an RTL simulation, but they have no instance in the mutant runs of
+sign-off.

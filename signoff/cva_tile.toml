@@ -48,6 +48,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after floorplan and the chains are stitched after global placement"
 
+# the tile on its own ports, beside the top bench that designs/cva_tile.json names
+[[extra_bench]]
+top = "cva_tile_tb"
+files = ["tb/cva_tile_tb.sv", "tb/cva_gate_checks.sv"]
+plusargs = ["+test=groups +seed=1", "+test=resets +seed=2"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/sram/fakeram_256x128.sv"]

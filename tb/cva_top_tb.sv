@@ -1,4 +1,5 @@
 `timescale 1ns/1ps
+`include "exception_checks.sv"
 
 module cva_top_tb;
 
@@ -124,6 +125,8 @@ module cva_top_tb;
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
+
+  exception_checks u_exception_checks (.clk(clk), .rst_n(rst_n), .scan_en(scan_en), .test_mode(test_mode));
 
   // run settings
   string test_name;
