@@ -44,6 +44,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 set inputs [get_ports {bc_* wt_data* rst tile_index*}]
+set data_inputs [get_ports {bc_* wt_data* tile_index*}]
 set outputs [get_ports {ps_*}]
 set test_inputs [get_ports {scan_in* scan_en test_mode}]
 set test_outputs [get_ports {scan_out*}]
@@ -55,7 +56,10 @@ if {$mode eq "shift"} {
     set budget 500
 }
 set_input_delay {*}$outside -max $budget $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -min 0 [get_ports rst]
+# The top drives these from registers and SRAMs that are clocked with the
+# tile's registers, so at least their clock-to-output reaches the pins.
+set_input_delay {*}$outside -min 25 $data_inputs
 set_output_delay {*}$outside -max $budget $outputs
 set_output_delay {*}$outside -min 0 $outputs
 

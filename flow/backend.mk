@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 TILE_CORES = 8
 tile_flow = $(call orfs,cva_tile) NUM_CORES=$(TILE_CORES)
 
-TILE_LATE_STAGES = $(call stage,4_1_cts.odb,$(TILE_CONFIG) constraints/cva_tile.sdc flow/cva_tile/cts.tcl flow/cva_tile/post_cts.tcl) \
+TILE_LATE_STAGES = $(call stage,4_1_cts.odb,$(TILE_CONFIG) constraints/cva_tile.sdc flow/cva_tile/cts.tcl flow/cva_tile/post_cts.tcl flow/gate_balance.tcl) \
 	$(call stage,6_1_fill.odb,$(TILE_CONFIG) flow/cva_tile/final.tcl)
 TILE_FINAL = $(TILE_RESULTS)/6_final
 TILE_SIGNOFF = build/signoff/tile-full

@@ -101,3 +101,26 @@ ir-spread: ir-spread-case
 			|| failed=$$((failed + 1)); \
 		grep -h '^ir_spread: [A-Z]' $(IR_OUT)/$$net-$$mode.log || { echo "ir_spread $$net $$mode: no result"; failed=$$((failed + 1)); }; \
 	done; done; test $$failed -eq 0
+
+# clock-gate branches of the final levels
+# scripts/clock_branches.tcl reports each gated branch's mean clock latency
+# at SS and FF and the spread between the branches. The bad case, the placed
+# tile, has no tree and must fail.
+BRANCH_OUT = $(CHECKS_ROOT)/build/clock_branches
+BRANCH_MACROS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
+
+.PHONY: clock-branches clock-branches-case
+
+clock-branches-case:
+	mkdir -p $(BRANCH_OUT)
+	! DATABASE=$(TILE_RESULTS)/3_place.odb SDC=$(CHECKS_ROOT)/constraints/cva_tile.sdc REPORT=$(BRANCH_OUT)/bad.rpt \
+		openroad -exit -no_splash $(CHECKS_ROOT)/scripts/clock_branches.tcl > $(BRANCH_OUT)/bad.log 2>&1
+	grep -q 'no clock tree in 3_place.odb' $(BRANCH_OUT)/bad.log
+
+clock-branches: clock-branches-case
+	DATABASE=$(TILE_RESULTS)/6_final.odb SPEF=$(TILE_RESULTS)/6_final.spef SDC=$(CHECKS_ROOT)/constraints/cva_tile.sdc \
+		REPORT=$(BRANCH_OUT)/cva_tile.rpt openroad -exit -no_splash $(CHECKS_ROOT)/scripts/clock_branches.tcl > $(BRANCH_OUT)/cva_tile.log 2>&1
+	SLOW_EXTRA="$(BRANCH_MACROS) $(TILE_VIEWS)/cva_tile_slow.lib" FAST_EXTRA="$(BRANCH_MACROS) $(TILE_VIEWS)/cva_tile_fast.lib" \
+		DATABASE=$(TOP_ECO_RESULTS)/6_final.odb SPEF=$(TOP_ECO_RESULTS)/6_final.spef SDC=$(CHECKS_ROOT)/constraints/cva_top.sdc \
+		REPORT=$(BRANCH_OUT)/cva_top.rpt openroad -exit -no_splash $(CHECKS_ROOT)/scripts/clock_branches.tcl > $(BRANCH_OUT)/cva_top.log 2>&1
+	grep -h '^slow\|^fast' $(BRANCH_OUT)/cva_tile.rpt $(BRANCH_OUT)/cva_top.rpt

@@ -16,8 +16,28 @@ name = "shift"
 sdc = ["constraints/cva_tile.sdc"]
 
 # port budgets, derived from the top floorplan
+# The top drives the broadcast, weight and index inputs from registers and
+# SRAMs whose clock-to-output alone is 35 ps or more at FF, on a clock
+# balanced to the tile's registers, so each tile counts on 25 ps of it for
+# hold (specification, Floorplan and clocking).
 [[timing.port]]
-name = ["bc_*", "wt_data", "rst", "tile_index"]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.25, 20.0]
+output_pct = [0.0, 20.0]
+
+[[timing.port]]
+name = ["rst"]
+modes = ["shift"]
+input_pct = [0.0, 20.0]
+
+[[timing.port]]
+name = ["bc_*", "wt_data", "tile_index"]
+modes = ["func"]
+input_ns = [0.025, 0.5]
+
+[[timing.port]]
+name = ["rst"]
 modes = ["func"]
 input_ns = [0.0, 0.5]
 
@@ -28,12 +48,6 @@ output_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = ["scan_*", "test_mode"]
-input_pct = [0.0, 20.0]
-output_pct = [0.0, 20.0]
-
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
 input_pct = [0.0, 20.0]
 output_pct = [0.0, 20.0]
 

@@ -26,7 +26,10 @@ export SYNTH_REPEATABLE_BUILD = 1
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
-export HOLD_SLACK_MARGIN = 20
+# Sign-off times hold with the SDC's 8 ps of uncertainty. The margin covers
+# the step from placement estimates to extraction (4 ps in run 023) and the
+# tile's paths reading 4 to 6 ps worse in flat timing than alone.
+export HOLD_SLACK_MARGIN = 10
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(TILE_DIR)/floorplan.tcl
@@ -44,6 +47,7 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.64
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export SCAN_CHAINS = clk 0 clk 1 clk 2 clk 3
+export SCAN_ORDER = branch
 export SCAN_CHAIN_LIMIT = 2000
 
 # clock tree

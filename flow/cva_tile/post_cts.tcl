@@ -5,6 +5,10 @@ set ::clock_tree_built 1
 read_sdc $::env(TIMING_CONSTRAINTS)
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] .. gate_balance.tcl]
+read_sdc $::env(TIMING_CONSTRAINTS)
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement
