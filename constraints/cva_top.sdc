@@ -144,7 +144,7 @@ if {$mode eq "flow"} {
 
     # The crossing bound from clk to hclk outranks the multicycle path, and
     # once the tree is built the port delay of scan_en counts from the clk
-    # tree while the bound ignores the hclk tree, so 1,184 SE pins of the hclk
+    # tree while the bound ignores the hclk tree, so the SE pins of the hclk
     # registers missed it by up to 512 ps. These paths also change only at the
     # shift period, so they get the same eleven cycles as a bound.
     set_max_delay -ignore_clock_latency [expr {11 * $clk_period}] -from $controls -to [get_clocks hclk]

@@ -181,3 +181,16 @@ that the design as built carries and the run that covers it.
        hclk cycle after hresetn at the earliest, when the synchronizers have
        settled, so START and LOAD see the running operation and get ERROR.
      - reset_ahb, registers
+   * - R18
+     - The weight input registers were clocked behind the loader's input
+       clock gate, which the tree builder balanced through six buffers. At
+       SS they were clocked 81 ps from the mean of the port registers,
+       against the port skew limit of 44 ps, and at FF 30 of the 50 hold
+       misses of run 026 were their paths from ``wgt_data``.
+     - medium
+     - The input data registers load every cycle on the ungated clock, on
+       the same leaf level as the other port registers. Only a word taken
+       with ``input_valid`` reaches the banks, so the loaded weights are
+       unchanged. The gate's power saving while no weights stream was small
+       (64 registers).
+     - weights, workload; sign-off ``clocks`` (port skew) and hold at FF

@@ -126,7 +126,10 @@ SRAMs, clock gates and synchronizers are instantiated only through their
 wrappers. ``cva_clock_gate`` wraps ICGx1_ASAP7_75t_L with the enable ORed with
 the reset of the domain on ENA and scan_en on SE, so that gated registers are
 clocked while their synchronous reset is asserted. Wide register banks with a
-common enable are gated, and single-bit control flops are not.
+common enable are gated, and single-bit control flops are not. The
+loader's weight input registers are the exception: behind a gate they were
+clocked later than the other port registers of the top, beyond the port skew
+limit, so they load every cycle on the ungated clock (review row R18).
 
 .. list-table::
    :header-rows: 1
@@ -637,6 +640,226 @@ Modes
      - scan shift with both clocks at 10 ns and resets from the pins
 
 
+Constraints
+===========
+
+Each level has one SDC, ``constraints/cva_top.sdc`` and
+``constraints/cva_tile.sdc``, read in the mode that SIGNOFF_MODE names. func
+and shift are the modes of the table above and the only ones that sign-off
+times. flow, the default, serves the implementation. It leaves scan_en and
+test_mode free, so that repair sees the scan and reset-bypass paths, and gives
+the paths from them what the shift period allows.
+
+Exceptions
+----------
+
+The tables list every exception of the two SDCs with the endpoints it covers
+in each mode. A cell gives two counts. The first is the number of endpoints
+reached by a path that the exception matches, found with its own -from and
+-to. The second is the number of endpoints whose worst setup or hold slack
+moves when that exception alone is removed. A case analysis has no -from or
+-to and has only the second count. The counts were made with OpenROAD at SS on
+the final databases with their extracted parasitics (the top of run 026 with
+the tile's slow view, and the tile of run 023) and the SDCs of this revision.
+The clock gate's clock arc was read without its when condition, as sign-off
+reads it, because case analysis on that condition would stop the gated clocks.
+The top times 19,331 endpoints in func, 19,330 in shift and 24,833 in flow,
+the tile 5,326 in func and in shift and 8,009 in flow.
+
+.. list-table:: cva_top.sdc
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Exception
+     - func
+     - shift
+     - flow
+   * - set_case_analysis on scan_en, 0 in func and 1 in shift
+     - 5,503
+     - 5,503
+     - not set
+   * - set_case_analysis on test_mode, 0 in func and 1 in shift
+     - 4,852
+     - 4,895
+     - not set
+   * - set_max_delay -ignore_clock_latency from rst_n, one clk period (two
+       in flow)
+     - 2 / 2
+     - 4,896 / 293
+     - 4,896 / 1
+   * - set_false_path -hold from rst_n
+     - 2 / 0
+     - 4,896 / 0
+     - 4,896 / 0
+   * - set_max_delay -ignore_clock_latency from clk to hclk, one clk period
+     - 3 / 3
+     - 3 / 0
+     - 602 / 3
+   * - set_false_path -hold from clk to hclk
+     - 3 / 0
+     - 3 / 0
+     - 602 / 599
+   * - set_max_delay -ignore_clock_latency from hclk to clk, one clk period
+     - 283 / 283
+     - 283 / 283
+     - 283 / 283
+   * - set_false_path -hold from hclk to clk
+     - 283 / 283
+     - 283 / 283
+     - 283 / 283
+   * - set_multicycle_path -setup 11 from scan_en and test_mode
+     - not set
+     - not set
+     - 10,398 / 10,353
+   * - set_multicycle_path -hold 10 from scan_en and test_mode
+     - not set
+     - not set
+     - 9,799 / 9,799
+   * - set_max_delay -ignore_clock_latency from scan_en and test_mode to
+       hclk, 11 clk periods
+     - not set
+     - not set
+     - 599 / 599
+
+.. list-table:: cva_tile.sdc
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Exception
+     - func
+     - shift
+     - flow
+   * - set_case_analysis on scan_en, 0 in func and 1 in shift
+     - 2,683
+     - 2,683
+     - not set
+   * - set_case_analysis on test_mode, 0 in func and 1 in shift
+     - 2,682
+     - 34
+     - not set
+   * - set_multicycle_path -setup 11 from scan_en and test_mode
+     - not set
+     - not set
+     - 5,365 / 4,802
+   * - set_multicycle_path -hold 10 from scan_en and test_mode
+     - not set
+     - not set
+     - 5,365 / 5,365
+   * - set_multicycle_path -setup 2 from rst
+     - not set
+     - not set
+     - 2,683 / 2,683
+   * - set_multicycle_path -hold 1 from rst
+     - not set
+     - not set
+     - 2,683 / 2,683
+
+The top's sign-off counts ten exceptions in func and shift, the four case
+analyses and the six path exceptions, and adds the first counts of both modes
+to 10,940 endpoints (576 in func and 10,364 in shift). The tile's sign-off
+counts its four case analyses and no endpoint.
+
+Reasons
+-------
+
+The case analyses hold scan_en and test_mode at the values of the mode. In
+func they cut the SE pins of the flops, clock gates and tiles and the reset
+bypass of ``cva_reset_ctrl`` and of the tile, none of which carries a path in
+normal operation. In shift they cut the synchronizer and stretcher from rst_c
+and the tile's rst port register, which are func paths and are timed there.
+The SI paths are timed in both modes. A change of scan_en or test_mode is
+timed in neither mode, because both hold them constant, and the flow mode
+times it at 11 clk periods.
+
+rst_n has no input delay, so without the bound none of its paths would be
+timed. The bound is its only check, and the false path removes no hold check
+that would otherwise exist. In func rst_n reaches only the first stage of the
+reset synchronizer and the bypass gate that test_mode cuts. There it is an
+asynchronous input that the synchronizer resolves, functional at no clk edge.
+In shift it reaches through the bypass the D pins of 4,861 clk registers, the
+enables of 27 clock gates and the eight tile rst pins (4,896 endpoints). These
+paths are functional in shift, where the tester changes rst_n only just after
+a falling clk edge. At SS its worst arrival is 0.79 ns at a top register and
+0.54 ns at a tile rst pin, and the tile adds about 0.94 ns from its rst pin
+through its own bypass (run 023). That leaves more than 3 ns of the 5 ns
+before the next rising edge, and the half period since the last rising edge
+covers hold. In flow the same paths get two clk periods, because they exist
+only under test_mode, at the shift period, and one period would have repair
+rebuild the reset tree.
+
+clk and hclk are asynchronous, so no path between them keeps a fixed edge
+relation at either clock. The 283 endpoints from hclk are the synchronizers of
+the request and of the hclk reset state (2) and the shadow configuration
+(281), which clk captures on the synchronized request while the shadow is
+stable. The 3 endpoints from clk are the synchronizers of acknowledge, busy
+and the compute reset state. The sign-off check ``crossings`` finds these
+crossings and rst_n, 287 in all, each with its listed scheme (run 026). In
+flow the exceptions from clk to hclk also match the paths from scan_en to the
+SE pins of 588 hclk registers and 11 clock gates. For setup the bound from
+scan_en and test_mode into hclk takes precedence as the more specific
+exception. Their hold is checked in no mode, so the tester must change scan_en
+clear of the rising edges of hclk. The bench never changes scan_en, and no
+assertion checks this.
+
+scan_en and test_mode change only when the tester moves between shift and
+capture or leaves test mode, at the shift period of 10 ns, which is longer
+than 11 clk periods (9.78 ns). The flow mode of both SDCs therefore gives the
+paths from them 11 cycles for setup and keeps hold at the launching edge, and
+the top bounds their paths into hclk at 11 clk periods. The paths end at SE
+pins and, through the bypass, at the reset logic of the registers, and carry
+a new value only in the cycles after such a change.
+
+The tile's rst reaches its port register and, with test_mode free, every
+register and clock gate through the tile's bypass (2,683 endpoints). The two-cycle multicycle
+keeps repair off the bypass paths, which exist only at the shift period. It
+also covers the port register, a path that is functional at clk and the only
+one that a flow exception relaxes. func times that path in one cycle (slack
++151.6 ps at SS, run 023), so sign-off does not rest on the relaxation.
+
+Assumptions
+-----------
+
+Every multicycle and false path inside one clock rests on the environment,
+and each assumption is checked on the stimulus by an assertion in
+``tb/exception_checks.sv``, which fails the bench run. No exception is proven
+on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 40 24
+
+   * - Exceptions
+     - Assumption
+     - Check
+   * - flow multicycles of both SDCs from scan_en and test_mode, the top's
+       bound from them into hclk
+     - scan_en and test_mode change at most once in 11 clk cycles
+     - assertion
+   * - hold from clk to hclk in flow, on scan_en into hclk SE pins
+     - scan_en changes clear of the rising edges of hclk
+     - none
+   * - bound and hold from rst_n in func
+     - rst_n is asynchronous and low for at least 3 clk cycles (Minimum
+       lengths)
+     - assertion, and the sign-off check ``crossings`` (scheme reset)
+   * - bound and hold from rst_n in shift and flow, the tile's rst
+       multicycle in flow
+     - with test_mode set, rst_n changes only in the first half of a low clk
+       phase
+     - assertion
+   * - bound and hold between clk and hclk
+     - none, the paths are crossings
+     - sign-off check ``crossings``
+   * - case analyses
+     - the mode's values (Modes)
+     - none
+
+The assertions check the bench, not a tester. The bench applies test_mode at
+the func period in its reset_both run. The rules then hold in form, but the
+bypass is timed only at the shift period, so that part of the run checks
+logic and not timing.
+
+
 Floorplan and clocking
 ======================
 
@@ -684,6 +907,22 @@ drawn at 2.1:1. All pins are on the north edge on M5 and M3, ordered so that
 each group of window voxels sits over its adder tree. Signals route on M1 to
 M6. The clk pin drives a tree inside the tile, and the Liberty model of the
 tile carries its insertion delay to the top.
+
+The tile's port budgets count from the mean clock arrival at its registers.
+Inputs may take up to 500 ps of the cycle. For hold, the broadcast, weight
+and index inputs count on 25 ps after the mean arrival: the top drives them
+from registers whose clock-to-output is 35 ps or more at FF and from SRAMs
+(218 ps, clocked 50 ps early), all on a tree balanced to the tile's
+registers. rst and the test inputs count on nothing. With no minimum, every
+broadcast input needed about four hold buffers in each of the eight tiles.
+The top's sign-off checks the hold at the tile pins against the tile's
+views, and flat timing checks the paths whole.
+
+The tree's gated branches are balanced after it is built. A gate whose
+registers are clocked more than 12 ps before the median branch at SS gets a
+buffer at its clock pin, and one more than 12 ps late takes its clock from
+the buffer above its driver, for up to four rounds. The scan chains walk one
+gated branch after another (Scan).
 
 Top
 ---
@@ -775,9 +1014,51 @@ add, so the budget is split into 0.5% inside the tile and 1.5% at the top.
 
 The tile has rails on M1 and M2 and straps on M5 and M6, symmetric about its
 horizontal centre line so that a mirrored tile meets the same top grid. Its
-power pins are on M6. The top carries a mesh on M8 and M9, joined to the tiles'
-M6 pins and the SRAMs' M4 pins, and fed from the SoC at its bump pitch as the
-Shebelle-CVA integration notes state.
+power pins are on M6, one strap of each net every 5.4 um across the tile's
+width. The top carries straps on M5 to M9, joined to the tiles' M6 pins from
+M7 and to the SRAMs' M4 pins from M5, and is fed over its M9 straps, which
+are its supply pins.
+
+The top grid above M6 is sized from the tiles' current, which is most of the
+macro's. A tile draws 21.6 mW (its sign-off power on the workload), 30.9 mA
+over 120.1 x 57.2 um, or J = 4.5 uA/um2. M7 to M9 have 0.401 ohm a square,
+and a cut on V6 and V7 has 8.2 ohm, on V8 6.3 ohm. A vertical M7 strap of
+width w at pitch p (per net) collects the tile's current over a band p wide
+and carries it to the nearest M8 strap of its net, at most L away, so its
+drop is J p L^2 / 2 x 0.401 / w. An M8 strap collects a band of its own
+pitch and carries it to the nearest M9 strap in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Layer
+     - First grid (runs 025, 026)
+     - Grid as built
+     - Drop of the layer, as built
+   * - M7
+     - 0.544 um every 10.8 um
+     - 0.544 um every 5.4 um, one strap of each net per tile M6 pin pitch
+     - 0.26 mV (L = 5.4 um); was 4.6 mV, and 14.0 mV at the tile rows'
+       outer edges (L = 28 um)
+   * - M8
+     - 1.6 um every 32 um
+     - 1.6 um every 10.8 um
+     - 0.39 mV (L = 8 um); was 4.6 mV
+   * - M9
+     - 1.6 um every 32 um
+     - 1.6 um every 16 um
+     - supply pins
+
+The first grid's estimate, 14.0 + 4.6 mV plus the vias, agrees with the 22.2
+mV (3.17%) that the project's own analysis gave for it with each tile's power
+spread over its pins. With the pitches as built, every point of a tile lies
+within 5.4 um of an M8 strap of each net, the rows' outer edges included, and
+the grid above M6 takes under 1 mV of the 10.5 mV (1.5% of 0.7 V) that the
+top may drop. The rest of the budget is left for the vias, the top's own
+cells and the sign-off model, which loads each tile at one node of its pin.
+M8 and M9 carry no signals (the top routes on M2 to M7), so their straps cost
+no routing. The M7 straps take 20% of M7, on which the top routes little.
 
 The IR analysis of the top loads the mesh with the top-level cells, with each
 SRAM at 3 mW for a 256x128 macro and 4 mW for a 64x256 macro (58 mW in all),
@@ -793,8 +1074,10 @@ Scan
 ====
 
 All flops are scan flops. The flow swaps each flop for its scan twin after
-floorplanning, with SE on scan_en, and stitches the chains by location after
-global placement. scan_out is tied to 0 in the RTL and connected to the chain
+floorplanning, with SE on scan_en, and stitches the chains after global
+placement. Each chain walks the flops of one clock-gate branch after
+another, nearest neighbour first, because a scan path between two branches
+sees their whole difference in clock arrival as hold skew. scan_out is tied to 0 in the RTL and connected to the chain
 ends by the flow.
 
 .. list-table::

@@ -51,12 +51,12 @@ TOP_STAGES = $(call stage,1_1_yosys_canonicalize.rtlil,$(TOP_CONFIG) $(call leve
 	$(call stage,2_2_floorplan_macro.odb,$(TOP_CONFIG) flow/cva_top/macros.tcl) \
 	$(call stage,2_4_floorplan_pdn.odb,$(TOP_CONFIG) flow/cva_top/pdn.tcl) \
 	$(call stage,3_3_place_gp.odb,$(TOP_CONFIG) flow/scan_stitch.tcl) \
-	$(call stage,4_1_cts.odb,$(TOP_CONFIG) constraints/cva_top.sdc flow/pre_cts.tcl flow/post_cts.tcl flow/sram_clocks.tcl) \
+	$(call stage,4_1_cts.odb,$(TOP_CONFIG) constraints/cva_top.sdc flow/pre_cts.tcl flow/post_cts.tcl flow/clock_leaves.tcl flow/gate_balance.tcl flow/sram_clocks.tcl) \
 	$(call stage,6_1_fill.odb,$(TOP_CONFIG) flow/cva_top/final_report.tcl)
 
 .PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-abstract
 .PHONY: top-synth top-views top-floorplan top-gpl top-place top-cts
-.PHONY: top-grt top-route top-final top-eco top-signoff flat-timing
+.PHONY: top-grt top-route top-final top-eco top-signoff flat-timing tile-port-slack
 .PHONY: floorplan-check floorplan-check-top floorplan-check-final
 
 # tile
@@ -202,6 +202,19 @@ flat-timing:
 		grep -h -e '^flat_timing' -e '^Error' $(FLAT_OUT)/$$mode-$$corner.log || echo "flat_timing $$mode $$corner: no result"; \
 	done; done; \
 	test $$failed -eq 0
+
+# slack through each tile copy's ports, read with the tile's views and flat
+PORT_SLACK_OUT = $(PROJECT_ROOT)/build/tile_port_slack
+
+tile-port-slack:
+	@mkdir -p $(PORT_SLACK_OUT); \
+	for tiles in views netlist; do for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+		CORNER=$$corner MODE=$$mode TILES=$$tiles FLOW_HOME=$(FLOW_HOME) \
+		TOP_OUT=$(PROJECT_ROOT)/$(TOP_SIGNOFF) TILE_OUT=$(PROJECT_ROOT)/$(TILE_SIGNOFF) TILE_VIEWS=$(TILE_VIEWS) \
+		OUT=$(PORT_SLACK_OUT)/$$tiles-$$mode-$$corner.tsv \
+		sta -no_splash -exit -threads 4 $(PROJECT_ROOT)/scripts/tile_port_slack.tcl \
+			> $(PORT_SLACK_OUT)/$$tiles-$$mode-$$corner.log 2>&1 || { echo "tile-port-slack: $$tiles $$mode $$corner failed"; exit 1; }; \
+	done; done; done
 
 # floorplan and scan check
 # CI places the tile only, so floorplan-check holds the tile, and the top is

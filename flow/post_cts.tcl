@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] clock_leaves.tcl]
+
 # sram clock pins
 if {[info exists ::memory_clocks] && [llength $::memory_clocks]} {
     source [file join [file dirname [info script]] sram_clocks.tcl]
@@ -7,6 +9,10 @@ if {[info exists ::memory_clocks] && [llength $::memory_clocks]} {
 # The SDC is read again with the tree built, so that the port delays count
 # from the mean clock arrival at the registers before timing is repaired.
 set ::clock_tree_built 1
+read_sdc $::env(TIMING_CONSTRAINTS)
+estimate_parasitics -placement
+
+source [file join [file dirname [info script]] gate_balance.tcl]
 read_sdc $::env(TIMING_CONSTRAINTS)
 estimate_parasitics -placement
 

@@ -49,7 +49,6 @@ module cva_weight_loader (
   logic        input_last;
   logic [2:0]  input_bank;
   logic [7:0]  input_address;
-  logic        input_clk;
   logic [63:0] input_data;
 
   always_ff @(posedge clk) begin
@@ -68,15 +67,10 @@ module cva_weight_loader (
     end
   end
 
-  cva_clock_gate u_gate_input (
-    .clk        (clk),
-    .enable     (wgt_ready),
-    .reset      (rst_c),
-    .test_enable(scan_en),
-    .gated_clk  (input_clk)
-  );
-
-  always_ff @(posedge input_clk) begin
+  // The data registers load every cycle on the ungated clock, so that they
+  // are clocked with the other port registers. A clock gate here put them
+  // 81 ps late at SS. Only a word taken with input_valid is used.
+  always_ff @(posedge clk) begin
     if (rst_c) begin
       input_data <= '0;
     end else begin

@@ -63,7 +63,13 @@ export PLACE_DENSITY = 0.60
 export DETAIL_PLACEMENT_ARGS = -max_displacement {60 60}
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export SCAN_CHAINS = clk 32 clk 33 clk 34 clk 35 clk 36 clk 37 clk 38 hclk 39
+export SCAN_ORDER = branch
 export SCAN_CHAIN_LIMIT = 2000
+
+# Routed slews came out up to 15% over the estimates that repair works
+# from (an 84-load leaf of the output stage read 330 ps at FF against the
+# 320 ps limit, run 026), so repair keeps 20% in hand.
+export SLEW_MARGIN = 20
 
 # clock tree
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L

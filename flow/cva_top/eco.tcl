@@ -75,6 +75,15 @@ proc eco_signatures {block} {
 }
 
 eco_extract before
+
+# The port budgets count from the mean clock arrival, which the constraints
+# take when they are read. Read before the extraction, they left 30 hold
+# misses from wgt_data unseen in run 026, so they are read again on the
+# extracted parasitics, as sign-off reads them.
+read_sdc $::env(TIMING_CONSTRAINTS)
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_before.spef
+}
 eco_report before
 
 set before_cells [dict create]

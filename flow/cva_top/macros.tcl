@@ -53,8 +53,14 @@ foreach layer {M1 M2 M3 M4} {
 }
 
 # Rows that cross the keep-out are split around it, because tap and endcap
-# insertion cuts rows at macros but not at placement blockages.
+# insertion cuts rows at macros but not at placement blockages. The rows
+# just above and below it are split too: the grid cuts the rail on the
+# keep-out's edge, and a cell there had no VSS rail (a drop of 15 mV
+# through the fill cells' pins).
 lassign $keepout keepout_west keepout_south keepout_east keepout_north
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set keepout_south [expr {$keepout_south - $row_height}]
+set keepout_north [expr {$keepout_north + $row_height}]
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMax] <= $keepout_south || [$box yMin] >= $keepout_north ||

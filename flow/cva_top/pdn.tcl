@@ -10,11 +10,15 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # straps
+# Pitches and widths above M6 follow the drop budget derived in the
+# specification (Power). M7 crosses every M6 pin of a tile at the pin
+# pitch, and M8, which carries no signals, puts a strap of each net within
+# 5.4 um of any point of a tile, the rows' outer edges included.
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 14.4 -pitch 32.0 -offset 8.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 14.4 -pitch 32.0 -offset 8.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 6.4 -pitch 16.0 -offset 4.0
 
 # The via arrays between M6 and M7 and between M8 and M9 are spread to these
 # cut pitches, because pdngen's defaults break the deck's via spacing there.
