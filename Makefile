@@ -18,7 +18,7 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-SIGNOFF_STEPS := tile-signoff tile-views top-signoff flat-timing four-state scan-shift-final vt-share-final cell-count-final floorplan-check-final route-usage keepout-check ir-spread
+SIGNOFF_STEPS := tile-signoff tile-views top-signoff flat-timing tile-port-slack four-state scan-shift-final vt-share-final cell-count-final floorplan-check-final route-usage keepout-check ir-spread
 
 # every level from its sources to GDS, its sign-off run and the own checks;
 # the tile's views come from its routed database before the top is built
@@ -58,6 +58,7 @@ early-top: top-synth tile-abstract
 include flow/flow.mk
 include scripts/checks.mk
 include flow/backend.mk
+include flow/handoff.mk
 
 # layout pictures in runs/, drawn from the final GDS of each level (M3 to M9)
 PICTURE_LAYERS = 30/0,40/0,50/0,60/0,70/0,80/0,90/0
