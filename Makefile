@@ -6,7 +6,7 @@ CASES := $(notdir $(patsubst %/regs.hex,%,$(wildcard tests/cases/*/regs.hex)))
 
 .PHONY: ci signoff model-test cases-check cases function-tile function-top early-tile early-top floorplan-check
 
-CI_STEPS := model-test cases-check route-usage-cases keepout-cases four-state function-top function-tile tile-gpl early-tile floorplan-check scan-shift-tile tile-abstract top-synth early-top
+CI_STEPS := model-test cases-check route-usage-cases keepout-cases throughput-power-cases four-state function-top function-tile tile-gpl early-tile floorplan-check scan-shift-tile tile-abstract top-synth early-top
 
 # each step runs even after a failure, and the closing line counts them
 ci:
@@ -18,7 +18,7 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-SIGNOFF_STEPS := tile-signoff tile-views top-signoff flat-timing tile-port-slack four-state scan-shift-final vt-share-final cell-count-final floorplan-check-final route-usage keepout-check ir-spread
+SIGNOFF_STEPS := tile-signoff tile-views top-signoff throughput-power flat-timing tile-port-slack clock-branches four-state scan-shift-final vt-share-final cell-count-final floorplan-check-final route-usage keepout-check ir-spread
 
 # every level from its sources to GDS, its sign-off run and the own checks;
 # the tile's views come from its routed database before the top is built

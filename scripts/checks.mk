@@ -124,3 +124,21 @@ clock-branches: clock-branches-case
 		DATABASE=$(TOP_ECO_RESULTS)/6_final.odb SPEF=$(TOP_ECO_RESULTS)/6_final.spef SDC=$(CHECKS_ROOT)/constraints/cva_top.sdc \
 		REPORT=$(BRANCH_OUT)/cva_top.rpt openroad -exit -no_splash $(CHECKS_ROOT)/scripts/clock_branches.tcl > $(BRANCH_OUT)/cva_top.log 2>&1
 	grep -h '^slow\|^fast' $(BRANCH_OUT)/cva_tile.rpt $(BRANCH_OUT)/cva_top.rpt
+
+# throughput and power of one sign-off run of each level
+# scripts/throughput_power.py reads cycles per block from the workload run on
+# RTL, on each gate-level netlist and in the power run, and the power of each
+# level and of the whole macro. The good case must give its expected table,
+# the bad one (a bench log with no figure) must stop with status 2.
+THROUGHPUT_CASES = $(CHECKS_ROOT)/tests/cases/throughput_power
+
+.PHONY: throughput-power throughput-power-cases
+
+throughput-power-cases:
+	$(PYTHON) $(CHECKS_ROOT)/scripts/throughput_power.py $(THROUGHPUT_CASES)/top $(THROUGHPUT_CASES)/tile \
+		| diff $(THROUGHPUT_CASES)/good.expected -
+	status=0; $(PYTHON) $(CHECKS_ROOT)/scripts/throughput_power.py $(THROUGHPUT_CASES)/top \
+		$(THROUGHPUT_CASES)/tile_no_figure > /dev/null || status=$$?; test $$status -eq 2
+
+throughput-power: throughput-power-cases
+	$(PYTHON) $(CHECKS_ROOT)/scripts/throughput_power.py $(CHECKS_ROOT)/$(TOP_SIGNOFF) $(CHECKS_ROOT)/$(TILE_SIGNOFF)
