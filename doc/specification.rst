@@ -996,6 +996,19 @@ registers' median at SS. Hold repair may use HB delay cells. hclk enters on the
 north edge and drives a small tree for the register interface and the hclk side
 of the crossing.
 
+Planned size
+------------
+
+The estimate of about 215,000 cells predates synthesis. The planned size is
+that of the trial synthesis and placement: 29,300 standard cells in a tile
+and 30,500 in the top as placed, taps and fill left out, or 264,900 for the
+macro with its eight tiles (runs 001, 006, 027 and 029). COLUMNS = 2 is the
+only value that meets both the throughput and the width of one weight bank
+(Distribution over the tiles), so the plan stands 23% above the estimate.
+The clock trees, hold repair and timing repair may add up to 10% at each
+level, and ``make cell-count-final`` measures the final levels against the
+plan. Hold buffers beyond that are a defect of the tree or the chains.
+
 RTL freeze
 ----------
 
@@ -1003,7 +1016,9 @@ The RTL is frozen at commit cffc2bb, from which both levels were routed to GDS
 (tile run 023, top run 025). The outlines that the utilization targets give
 are a tile of 120.10 x 57.24 um and a die of 497.66 x 377.46 um (1.32:1). A
 later RTL change needs its reason from a report, a review finding or a failing
-test, and new runs of every level that it touches.
+test, and new runs of every level that it touches. The one such change so far
+takes the loader's weight input registers off their clock gate (review row
+R18), with the bench, mutants and equivalence run again.
 
 
 Power

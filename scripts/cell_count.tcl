@@ -3,6 +3,11 @@ set target_cells 215000
 set target_srams 18
 set failed 0
 
+# planned size of each level, standard cells as placed (runs 027 and 029)
+# The tree, hold repair and timing repair may add up to growth_limit percent.
+set planned {cva_tile 29300 cva_top 30500}
+set growth_limit 10.0
+
 # A placed database older than the floorplan is left from an earlier run.
 proc placed_database {root level} {
     set results $root/build/$level/results/asap7/$level/base
@@ -72,6 +77,12 @@ foreach {level override} {cva_tile TILE_DATABASE cva_top TOP_DATABASE} {
         puts "cell_count: FAIL $level has $unplaced unplaced cells"
         set failed 1
     }
+    set growth [expr {100.0 * ($cells - [dict get $planned $level]) / [dict get $planned $level]}]
+    puts [format "%-9s %+.1f%% from the planned %d (at most %+.0f%%)" $level $growth [dict get $planned $level] $growth_limit]
+    if {$growth > $growth_limit} {
+        puts "cell_count: FAIL $level has grown [format %.1f $growth]% over its planned size"
+        set failed 1
+    }
 }
 
 # all levels, the tile counted once for every instance
@@ -81,7 +92,9 @@ if {[info exists counts] && [dict size $counts] == 2} {
     set cells [expr {$tiles * $tile_cells + $top_cells}]
     set srams [expr {$tiles * $tile_srams + $top_srams}]
     set deviation [expr {100.0 * ($cells - $target_cells) / $target_cells}]
-    puts [format "all       %d x %d + %d = %d standard cells, %+.1f%% from %d" $tiles $tile_cells $top_cells $cells $deviation $target_cells]
+    set plan [expr {$tiles * [dict get $planned cva_tile] + [dict get $planned cva_top]}]
+    puts [format "all       %d x %d + %d = %d standard cells, %+.1f%% from the estimate of %d, %+.1f%% from the plan of %d" \
+        $tiles $tile_cells $top_cells $cells $deviation $target_cells [expr {100.0 * ($cells - $plan) / $plan}] $plan]
     puts [format "all       %d SRAMs (target %d)" $srams $target_srams]
     if {$tiles != 8} {
         puts "cell_count: FAIL cva_top holds $tiles tiles, not 8"
