@@ -61,10 +61,11 @@ power on the workload                          21.60 mW        20.01 mW
 Cells exclude taps and fill. The branch figures are extracted, from
 ``scripts/clock_branches.tcl`` on each final database.
 
-The whole sign-off run (``signoff run signoff/cva_tile.toml``) passes 26
-checks, ``die_area_um2`` 6,874.3 um2 within its goal of 6,875, and fails only
-``record``, since the figures differ from the recorded run 023; the run with
-``--record`` follows.
+The whole sign-off run with ``--record`` (``signoff run signoff/cva_tile.toml
+--record``, ``build/signoff/tile-027-record``) reads SIGNOFF PASS with 26
+checks, among them ``goals`` (``die_area_um2`` 6,874.3 um2 against at most
+6,875), and wrote its figures to ``runs/signoff.csv``. The tile's views were
+written again from this layout, one corner a session (``make tile-views``).
 
 Still open: the utilization is 60.1% against 58% plus one point. The clock
 tree is 343 buffers of BUFx12 and BUFx16f (110 um2, 1.7 points) for 2,612
