@@ -72,7 +72,11 @@ tree is 343 buffers of BUFx12 and BUFx16f (110 um2, 1.7 points) for 2,612
 registers, about 8 registers a leaf, and the 448 hold buffers on the
 broadcast inputs take 0.5 points. Flat timing of run 026 (run 028) reads
 200 ps or more of hold slack at those inputs, so the 25 ps that the tile
-counts on is well inside what the top delivers. The next tile run should
-take larger clusters with smaller leaf buffers and a minimum input delay
-that the top's delivered hold supports; the top must be built again on its
-views.
+counts on is well inside what the top delivers. A trial of the tree stage
+alone on this run's placement, with 45 ps counted on the data inputs, left
+151 hold buffers after the tree against 510. The same trial with
+``CTS_CLUSTER_SIZE = 30`` and ``CTS_CLUSTER_DIAMETER = 60`` changed nothing:
+the tree builder still stopped at 15 sinks a leaf and gave every gate of 19
+to 30 registers a root and two leaves (50 gates with 3 buffers, 17 with 5),
+so the tree's area needs another lever, such as one buffer a small gate
+placed by script. The top must then be built again on the new views.

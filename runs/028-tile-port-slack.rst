@@ -278,9 +278,13 @@ drops out of both readings::
     pin u_tile_7/bc_data_port[95]$_SDFF_PP0_/CLK is_clock 1 clocks clk
     (clk v) r ---:--- f 5551.12:5642.53
 
-``scripts/flat_timing.tcl`` reads the kit's files, so run 026's flat shift
+``scripts/flat_timing.tcl`` read the kit's files, so run 026's flat shift
 result (passing at SS and FF, hold +2.4 ps at FF) left these registers
-untimed. ``tile_port_slack.tcl`` reads sign-off's copies where they exist.
+untimed. Both scripts now read a run-time copy of each sequential library
+without those conditions (``scripts/liberty_gates.tcl``, which stops on a
+library that has none). With it, ``make flat-timing`` on run 026 reads shift
+hold at FF as -13.5 ps overall and -1.3 ps at the tile ports, as in func, so
+flat shift fails where it had passed.
 
 Neither the reset bypass nor the tile's own port budgets enter the func
 figures. Both readings hold ``test_mode`` at 0 and the flat ``rst`` path ends
@@ -310,8 +314,8 @@ Proposed fixes
    optimism on ``ps_*`` at SS and 5 to 14 ps at FF. Until then flat timing is
    the only hold check on ``ps_*``.
 4. ``scripts/flat_timing.tcl``: budget the top's ports against the register
-   that sign-off uses, and read sign-off's copies of the sequential
-   libraries. ``scan_out[28]`` then reads about -13.2 ps and the FF hold -7.3
+   that sign-off uses (the sequential libraries are already read without the
+   clock-gate conditions). ``scan_out[28]`` then reads about -13.2 ps and the FF hold -7.3
    ps as at sign-off, while input setup and output hold at the top's ports
    lose the same amounts. Shift mode then times the gated registers and fails
    at FF by 1.3 ps as func does.

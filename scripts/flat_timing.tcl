@@ -6,7 +6,9 @@ set top_out $::env(TOP_OUT)
 set process [dict get {slow SS fast FF} $corner]
 
 # libraries
+source $root/scripts/liberty_gates.tcl
 set platform $::env(FLOW_HOME)/platforms/asap7
+set liberty_dir $root/build/flat_timing/liberty
 foreach vt {LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
         set files [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]
@@ -14,7 +16,7 @@ foreach vt {LVT SLVT} {
             error "flat_timing: no $group $vt library at $process"
         }
         foreach file $files {
-            read_liberty $file
+            read_liberty [gated_library $file $liberty_dir]
         }
     }
 }

@@ -15,21 +15,10 @@ proc need {file} {
     return $file
 }
 
-# Sign-off keeps its own copies of the libraries it adjusts (the clock gates'
-# conditional arcs), beside the top's results. Those copies are read where they
-# exist, because with the kit's own the rising clock does not pass the clock
-# gates in shift mode and the registers behind them go untimed.
-proc timed_library {file} {
-    regsub {\.gz$} [file normalize $file] {} name
-    if {[file exists $::top_out/liberty$name]} {
-        puts "tile_port_slack library $::top_out/liberty$name"
-        return $::top_out/liberty$name
-    }
-    return $file
-}
-
 # libraries
+source $root/scripts/liberty_gates.tcl
 set platform $::env(FLOW_HOME)/platforms/asap7
+set liberty_dir $root/build/tile_port_slack/liberty
 foreach vt {LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
         set files [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]
@@ -37,7 +26,7 @@ foreach vt {LVT SLVT} {
             error "tile_port_slack: no $group $vt library at $process"
         }
         foreach file $files {
-            read_liberty [timed_library $file]
+            read_liberty [gated_library $file $liberty_dir]
         }
     }
 }
