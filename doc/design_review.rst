@@ -103,7 +103,9 @@ that the design as built carries and the run that covers it.
        inputs with 493 hold buffers); in the routed top's sign-off the worst
        SRAM input holds by +7.6 ps at FF (run 025) and by +10.8 ps after the
        ECO (run 026), whose 50 hold misses at FF lie on the weight input,
-       line-buffer spare and broadcast registers
+       line-buffer spare and broadcast registers; after run 029's ECO the
+       worst of the 46 hold misses at FF are the weight input registers' paths
+       from wgt_data
    * - R11
      - About 310 M6 tracks cross the keep-out against some 760 wires of
        broadcast, shares and weight writes.
@@ -139,11 +141,12 @@ that the design as built carries and the run that covers it.
        4.05% on VDD and 3.74% on VSS against 1.5%), and ``make ir-spread``
        on the same layout: with each tile's power at one node, as sign-off
        puts it, 3.93% on VDD; spread over the tile's M6 pins every 5.4 um,
-       3.17% on VDD and 2.36% on VSS. The drop is highest at the north and
-       south edges of the tile rows, where the M6 pins reach the nearest M8
-       strap of their net (32 um pitch) over up to 28 um of M7; still open,
-       the next top run needs M8 straps along those edges and a denser M8
-       pitch over the tile rows
+       3.17% on VDD and 2.36% on VSS. The drop was highest at the north and
+       south edges of the tile rows, where the M6 pins reached the nearest M8
+       strap of their net (32 um pitch) over up to 28 um of M7. The grid of
+       run 029 (M7 every 5.4 um, M8 every 10.8 um, M9 every 16 um, derived
+       in the specification's Power section) reads 1.21% on VDD and 1.19% on
+       VSS in sign-off
    * - R14
      - rst_n after clk had acknowledged a START, but before hclk dropped the
        request, left the request high. After the reset clk started the layer

@@ -152,7 +152,8 @@ slew of the window builder. The setup path of run 026 (the line buffer's
 read base into slice 3) no longer binds; setup passes at every corner. The
 weight input registers, taken off their gate, did not come onto the mean
 leaf level as intended, because the free tree itself now spreads over 190
-ps: they are the worst port registers for skew and the only hold misses.
+ps: they are the worst port registers for skew, and their paths from
+``wgt_data`` are the worst of the 46 hold misses at FF.
 
 Flat timing of both levels (``make flat-timing`` on these sign-off runs)
 reads func setup -78.4 ps at SS and hold -48.5 ps at FF (-16.8 ps at the

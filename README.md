@@ -47,7 +47,7 @@ they enter.
 | mutants | 26 of 30, 14 of 20 in control | top 29/30 and 19/20, tile 29/30 and 17/20 | `doc/verification.rst` |
 | coverage | 90% lines and branches | passes at both levels | sign-off `coverage` |
 | compute clock, tile | 888.89 ps at SS with 5% OCV, hold at FF | setup +22.1 ps at SS, hold +6.7 ps at FF, extracted | tile sign-off, run 027 |
-| compute clock, top | the same | setup +2.6 ps at SS; hold -26.1 ps at FF on 46 endpoints (`wgt_data` into the weight input registers) and -3.2 ps at TT on 1, SS passes | top sign-off, run 029 |
+| compute clock, top | the same | setup +2.6 ps at SS; hold -26.1 ps at FF on 46 endpoints (worst `wgt_data` into the weight input registers) and -3.2 ps at TT on 1, SS passes | top sign-off, run 029 |
 | flat timing across the hierarchy | the same | func: setup -78.4 ps at SS, hold -48.5 ps at FF (-16.8 ps at the tile ports); shift now times the registers behind clock gates and fails too | `make flat-timing`, run 029 |
 | tile outline | 58%, about 2.2:1, pins on one long edge | 57.4% placed, 60.1% final (64.7% in run 023); 120.10 x 57.24 um (2.10:1), die area 6,874.3 um2 within its 6,875; all pins north | runs 027, `make floorplan-check-final` |
 | top outline | 46%, about 1.3:1, channels at most 12 um | 47.0% final; 497.66 x 377.46 um (1.32:1), die area 187,848 um2 within its 187,850; channels 4.32 um | run 029, `make floorplan-check-final` |
