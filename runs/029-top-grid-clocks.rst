@@ -147,7 +147,9 @@ power of the macro on the workload (TT)        323.4 mW        310.3 mW
 =============================================  ==============  ==============
 
 The grid closes the IR drop at 1.21% with each tile at one node, as the own
-script predicted on the placed top (1.31%). The leaf moves close the clock
+script predicted on the placed top (1.31%). ``make ir-spread`` on the final
+top reads 1.18% on VDD and 1.16% on VSS with each tile at one node, and
+0.67% and 0.71% with each tile's power spread over its pins. The leaf moves close the clock
 slew of the window builder. The setup path of run 026 (the line buffer's
 read base into slice 3) no longer binds; setup passes at every corner. The
 weight input registers, taken off their gate, did not come onto the mean
@@ -170,3 +172,29 @@ within a spread that the port skew limit allows, and give the weight input
 registers a leaf of their own at the mean; write the tile's views with
 boundary slews, OCV and an early view, as run 028 proposes, before judging
 flat timing again.
+
+Tile ports, views against flat
+------------------------------
+
+``make tile-port-slack`` on these two sign-off runs gives the worst slack
+through each port group, over the four unmirrored (R0, tiles 0 to 3) and the
+four mirrored (MX, tiles 4 to 7) copies, as views / flat in ps:
+
+=========  ================  ================  ================  ================
+group      func SS setup R0  func SS setup MX  func FF hold R0   func FF hold MX
+=========  ================  ================  ================  ================
+bc         138.7 / 102.8     46.5 / -78.4      98.3 / 97.1       82.6 / 85.4
+wt_data    378.2 / 377.1     380.6 / 383.7     174.2 / 162.7     161.5 / 150.9
+rst        274.6 / 239.4     75.7 / 29.1       70.0 / 67.7       203.6 / 187.1
+ps         375.6 / 360.5     209.1 / 201.4     11.4 / 3.9        -3.4 / -16.8
+scan_in    142.6 / 183.2     135.4 / 101.9     70.4 / 30.4       134.4 / 107.3
+scan_out   413.3 / 358.0     8.9 / -54.2       76.4 / 97.8       195.2 / 212.1
+=========  ================  ================  ================  ================
+
+Shift mode gives the same hold figures (``rst`` is not timed there) and
+setup margins of 7.2 ns or more. The broadcast into the mirrored row reads
+125 ps worse flat than with the views, the largest gap: those tiles sit
+farthest from the broadcast registers, and the views take the pins' slew as
+zero (run 028, cause 1). The tiles' outputs (``ps``) miss hold at FF in both
+readings on the mirrored row. The eight TSV files are in
+``build/tile_port_slack``.

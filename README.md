@@ -55,7 +55,7 @@ they enter.
 | SLVT share | at most 32% | final: tile 21.2%, top 7.0%, all levels 19.4% | `make vt-share-final`, runs 027 and 029 |
 | size | about 215,000 cells, 18 SRAMs; planned 264,900 (specification, Planned size) | 279,625 final standard cells, 5.6% over the plan: tile 30,512 (+4.1%), top 35,529 (+16.5%, over its 10%); 18 SRAMs | `make cell-count-final`, runs 027 and 029 |
 | scan | chains of at most 2,000 flops | 4 chains of 653 a tile, each walking one clock-gate branch after another; 32 tile chains and 8 top chains, longest 696; all shift on the final netlists | `make scan-shift-final`, run 029 |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.18% VDD, 0.19% VSS; top 1.21% VDD, 1.19% VSS with each tile at one node (4.05% and 3.74% in run 026) | sign-off `ir`, runs 027 and 029; `make ir-spread` |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.18% VDD, 0.19% VSS; top 1.21% VDD, 1.19% VSS with each tile at one node (4.05% and 3.74% in run 026), 0.67% VDD and 0.71% VSS with each tile's power spread over its pins | sign-off `ir`, runs 027 and 029; `make ir-spread` |
 | full sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (26 checks, run 027); top: 24 checks pass, hold, clocks and electrical open in `signoff/pending` | runs 027, 029 |
 
 ## Status
