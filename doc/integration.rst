@@ -10,11 +10,14 @@ state. Port timing, the register map and the stream formats are specified in
 the Shebelle-CVA interface document.
 
 Figures name the run that made them (``runs/runs.csv`` and the run records).
-The layout handed off is the top after its post-route ECO (run 026), which
-contains the tile of run 023. The tile has since been built again (run 027),
-and no top has been built on it yet. The macro is not signed off. The top's
-sign-off on run 026 ends SIGNOFF OPEN, with setup, hold, clock slew, port
-skew, signal slew and IR drop open as ``signoff/pending`` lists them.
+The hand-off views described here were last built from the top after its
+post-route ECO of run 026, which contains the tile of run 023. Both levels
+have since been built again: the tile in run 027 and the top on it in run
+029, with the new supply grid. The macro is not signed off. The top's
+sign-off on run 029 leaves hold at FF, port skew, clock slew and signal slew
+open as ``signoff/pending`` lists them; setup and IR drop pass. Where this
+document gives run 026's figures, ``make handoff`` on the current databases
+gives run 029's.
 
 
 Instances and orientation
@@ -173,8 +176,10 @@ The integration SDC of each corner counts instead from one reference register
 near the mean, whose arrival it holds. In run 026 the weight input registers,
 behind the loader's clock gate, are clocked up to 81 ps at SS after the port
 registers' mean, and their paths from wgt_data are 30 of the 50 hold misses
-at FF (worst -7.3 ps). The RTL now clocks them ungated (review row R18), and
-no routed top carries that change yet.
+at FF (worst -7.3 ps). The RTL now clocks them ungated (review row R18). In run
+029 they hang on the free tree's latest leaves instead, 97 ps at SS after
+the mean, and their paths from wgt_data are the worst of 46 hold misses at FF
+(-26.1 ps).
 
 
 Clocks and resets
@@ -327,7 +332,7 @@ holds nothing else, and M8 carries no signals.
 
    * - Layer
      - Run 026, as handed off
-     - Flow as now built
+     - Run 029 and the flow as now built
    * - M7
      - 0.544 um every 10.8 um a net
      - 0.544 um every 5.4 um a net
@@ -366,10 +371,10 @@ add.
      - the tile's own power
    * - tile
      - 027
-     - not recorded
-     - not recorded
+     - 0.184%
+     - 0.188%
      - 0.5%
-     - sign-off's ir check passes
+     - the tile's own power
    * - top
      - 026
      - 4.05%
@@ -382,11 +387,21 @@ add.
      - 2.37%
      - 1.5%
      - each tile spread over its M6 pins
+   * - top
+     - 029
+     - 1.21%
+     - 1.19%
+     - 1.5%
+     - each tile at one node of its M6 pins
+   * - top
+     - 029, ``make ir-spread``
+     - 0.67%
+     - 0.71%
+     - 1.5%
+     - each tile spread over its M6 pins
 
-The macro as handed off misses its drop budget. The grid that the flow now
-builds has no routed run yet, so it has no sign-off figure. The
-specification's estimate puts the layers above M6 under 1 mV of the 10.5 mV
-allowed at the top.
+The macro as handed off from run 026 misses its drop budget; the grid of run
+029 meets it. Sign-off fed run 029's top over its 31 M9 straps of each net.
 
 Power is computed by sign-off at TT only, on the sustained workload in func
 mode with clk at 888.89 ps and hclk at 2.5 ns, without glitch power.
@@ -399,7 +414,7 @@ mode with clk at 888.89 ps and hclk at 2.5 ns, without glitch power.
      - Macro
      - Tile
    * - TT
-     - 323.4 mW (run 026)
+     - 310.3 mW (run 029), 323.4 mW (run 026)
      - 20.0 mW (run 027), 21.6 mW (run 023)
    * - SS
      - no figure
