@@ -91,7 +91,8 @@ registers.
 
 Not shown: one uninterrupted `make signoff` from a clean checkout of the
 final commit; every stage of it ran in this build folder, and CI passed on a
-clean clone of commit 1764e8d.
+clean clone of commit b33006f (15 steps), the last change to anything but
+records and documents.
 
 Known weaknesses are listed in `doc/verification.rst` (mutant survivors that
 no port shows, checks that rest on one workload).
