@@ -66,7 +66,8 @@ bit-exact reference model and its vectors, the RTL of both levels at full
 size (eight tiles, 18 SRAMs), frozen at cffc2bb with one later change for
 the top's port registers (review row R18), the self-checking testbenches
 with mutants and coverage, constraints for both levels and modes, and both
-levels routed to GDS. The tile is signed off (run 027). The top has a routed
+levels routed to GDS. The tile's sign-off reads SIGNOFF PASS (run 027),
+though its utilization misses the project's floorplan check. The top has a routed
 database, a post-route ECO, a GDS and a whole sign-off run with every miss
 listed in `signoff/pending`. The hand-off views build with `make handoff`.
 
