@@ -59,7 +59,7 @@ set_input_delay {*}$outside -max $budget $inputs
 set_input_delay {*}$outside -min 0 [get_ports rst]
 # The top drives these from registers and SRAMs that are clocked with the
 # tile's registers, so at least their clock-to-output reaches the pins.
-set_input_delay {*}$outside -min 25 $data_inputs
+set_input_delay {*}$outside -min 45 $data_inputs
 set_output_delay {*}$outside -max $budget $outputs
 set_output_delay {*}$outside -min 0 $outputs
 

@@ -910,11 +910,15 @@ tile carries its insertion delay to the top.
 
 The tile's port budgets count from the mean clock arrival at its registers.
 Inputs may take up to 500 ps of the cycle. For hold, the broadcast, weight
-and index inputs count on 25 ps after the mean arrival: the top drives them
-from registers whose clock-to-output is 35 ps or more at FF and from SRAMs
-(218 ps, clocked 50 ps early), all on a tree balanced to the tile's
-registers. rst and the test inputs count on nothing. With no minimum, every
-broadcast input needed about four hold buffers in each of the eight tiles.
+and index inputs count on 45 ps after the mean arrival. The top drives them
+from registers whose clock-to-output is 35 ps or more at FF, through the
+broadcast's repeaters, and from SRAMs (218 ps, clocked 50 ps early), all on a
+tree balanced to the tile's registers. On the routed top of run 029 the
+broadcast's hold at FF had 82 ps or more of slack beyond the 25 ps then
+counted on, with the views and in flat timing, so 45 ps keeps most of it in
+hand. rst and the test inputs count on nothing. With no minimum, every
+broadcast input needed about four hold buffers in each of the eight tiles,
+and with 25 ps the tile of run 027 still had 448 on them.
 The top's sign-off checks the hold at the tile pins against the tile's
 views, and flat timing checks the paths whole.
 

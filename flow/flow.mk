@@ -51,7 +51,7 @@ TOP_STAGES = $(call stage,1_1_yosys_canonicalize.rtlil,$(TOP_CONFIG) $(call leve
 	$(call stage,2_2_floorplan_macro.odb,$(TOP_CONFIG) flow/cva_top/macros.tcl) \
 	$(call stage,2_4_floorplan_pdn.odb,$(TOP_CONFIG) flow/cva_top/pdn.tcl) \
 	$(call stage,3_3_place_gp.odb,$(TOP_CONFIG) flow/scan_stitch.tcl) \
-	$(call stage,4_1_cts.odb,$(TOP_CONFIG) constraints/cva_top.sdc flow/pre_cts.tcl flow/post_cts.tcl flow/clock_leaves.tcl flow/gate_balance.tcl flow/sram_clocks.tcl) \
+	$(call stage,4_1_cts.odb,$(TOP_CONFIG) constraints/cva_top.sdc flow/pre_cts.tcl flow/post_cts.tcl flow/clock_leaves.tcl flow/gate_balance.tcl flow/leaf_balance.tcl flow/sram_clocks.tcl) \
 	$(call stage,6_1_fill.odb,$(TOP_CONFIG) flow/cva_top/final_report.tcl)
 
 .PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-abstract
@@ -83,7 +83,7 @@ tile-place:
 # The views keep a stamp of the scripts and the database they came from. The
 # routed tile's views from tile-views are taken as current here as well.
 TILE_VIEW_STAMP = $(TILE_VIEWS)/views.inputs
-view_sums = cd $(PROJECT_ROOT) && sha256sum flow/abstract.tcl constraints/cva_tile.sdc $(patsubst $(PROJECT_ROOT)/%,%,$(1))
+view_sums = cd $(PROJECT_ROOT) && sha256sum flow/abstract.tcl flow/merge_view.py constraints/cva_tile.sdc $(patsubst $(PROJECT_ROOT)/%,%,$(1))
 
 tile-abstract: tile-place
 	@placed=$$($(call view_sums,$(TILE_RESULTS)/3_6_place_repair_timing.odb)); \
@@ -166,7 +166,7 @@ TOP_ECO_RESULTS = $(PROJECT_ROOT)/build/cva_top/results/asap7/cva_top/eco
 TOP_ECO_LOG = $(PROJECT_ROOT)/build/cva_top/logs/asap7/cva_top/eco/6_0_eco.log
 TOP_ECO_SETTINGS = ECO_SETUP_MARGIN=15 ECO_PORT_SLEW=288 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_HOLD_MARGIN=10
 TOP_ECO_INPUTS = $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc \
-	$(PROJECT_ROOT)/flow/cva_top/eco.tcl $(PROJECT_ROOT)/$(TOP_CONFIG) $(PROJECT_ROOT)/flow/cva_top/final_report.tcl
+	$(PROJECT_ROOT)/flow/cva_top/eco.tcl $(PROJECT_ROOT)/flow/port_clocks.tcl $(PROJECT_ROOT)/$(TOP_CONFIG) $(PROJECT_ROOT)/flow/cva_top/final_report.tcl
 
 top-eco: top-final
 	@sums=$$( (cd / && sha256sum $(TOP_ECO_INPUTS) | sed 's|  /.*/|  |'; echo '$(TOP_ECO_SETTINGS)') | sha256sum | cut -c1-64); \

@@ -13,6 +13,7 @@ read_sdc $::env(TIMING_CONSTRAINTS)
 estimate_parasitics -placement
 
 source [file join [file dirname [info script]] gate_balance.tcl]
+source [file join [file dirname [info script]] leaf_balance.tcl]
 read_sdc $::env(TIMING_CONSTRAINTS)
 estimate_parasitics -placement
 

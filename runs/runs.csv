@@ -28,3 +28,4 @@ run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 027,cva_tile,final (GDS),22.1,0.0,6.7,0,0,3970.2,30512,"scan chains by clock-gate branch, gated branches balanced (54.1 to 19.4 ps at SS), 25 ps minimum on the data inputs, 10 ps hold margin; 702 hold buffers against 4899; 60.1% utilization against 64.7%; sign-off PASS (26 checks, die-area goal met), recorded"
 028,cva_top,port slack (analysis),-37.8,,-1.3,,,,,"run 026 timed at every tile copy's ports with the tile views and flat; flat setup -37.8 ps (scan_out[28] from u_tile_7) and hold -1.3 ps at FF (u_tile_2 ps_data[15]); views up to 67 ps optimistic from zero-slew arcs, no OCV and max arcs for hold; flat budgets the top's ports from a tile register; kit clock-gate arcs drop the gated registers in shift"
 029,cva_top,ECO (GDS),2.6,0.0,-26.1,0,0,5032.4,35529,"tile 027 views, weight input registers ungated, grid M7 5.4 / M8 10.8 / M9 16 um, leaves at their loads, gated branches balanced on estimates, scan by branch; routed -31.7 ps before the ECO; sign-off: setup passes, IR 1.21%, 1 clock-slew pin, port skew 97 ps, hold -26.1 ps at FF on 46 wgt_data paths, 14 slew pins; flat setup -78.4 ps, hold -48.5 ps"
+030,cva_tile,final (GDS),23.9,0.0,8.9,0,0,3878.8,29932,"tree from BUFx4f to BUFx12 (339 BUFx8, 28 BUFx12: 65.8 um2 against 110.0), 45 ps counted on the data inputs for hold; 90 hold buffers against 702; 58.7% utilization against 60.1%; 18.53 mW; sign-off PASS, recorded"

@@ -1,17 +1,17 @@
 name,figure,value
 cva_tile,bench_cycles_per_block,128
-cva_tile,cell_area_um2,3970.22
+cva_tile,cell_area_um2,3878.76
 cva_tile,core_area_um2,6647.55
 cva_tile,die_area_um2,6874.3
 cva_tile,excepted_endpoints,0
 cva_tile,exceptions,4
-cva_tile,hold_slack_ns,0.006715
+cva_tile,hold_slack_ns,0.008851
 cva_tile,period_ns,0.88889
-cva_tile,power_mw,20.0131
-cva_tile,setup_slack_ns,0.022076
+cva_tile,power_mw,18.5279
+cva_tile,setup_slack_ns,0.023928
 cva_tile,synth_cells,30014
 cva_tile,timed_endpoints,10652
-cva_tile,wire_length_um,102165
+cva_tile,wire_length_um,101115
 cva_top,bench_cycles_per_block,128
 cva_top,cell_area_um2,5032.43
 cva_top,core_area_um2,184086

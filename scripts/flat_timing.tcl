@@ -53,7 +53,8 @@ report_parasitic_annotation
 
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
-source $root/constraints/cva_top.sdc
+source $root/scripts/top_registers.tcl
+read_top_constraints $root/constraints/cva_top.sdc
 set_propagated_clock [all_clocks]
 
 # whole design

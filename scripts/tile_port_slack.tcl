@@ -73,7 +73,8 @@ report_parasitic_annotation
 suppress_msg 1010
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
-source $root/constraints/cva_top.sdc
+source $root/scripts/top_registers.tcl
+read_top_constraints $root/constraints/cva_top.sdc
 set_propagated_clock [all_clocks]
 foreach name [lsort [array names ::clock_arrival::chosen]] {
     puts "tile_port_slack port budgets of [string map {, " from "} $name]"

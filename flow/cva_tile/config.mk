@@ -51,7 +51,9 @@ export SCAN_ORDER = branch
 export SCAN_CHAIN_LIMIT = 2000
 
 # clock tree
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+# With BUFx12 and BUFx16f alone, every leaf of 6 to 39 registers got a
+# BUFx16f, 110 um2 of tree in a 6,600 um2 core (run 027).
+export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_CONSTRAINTS = $(SDC_FILE)
 export PRE_CTS_TCL = $(TILE_DIR)/cts.tcl

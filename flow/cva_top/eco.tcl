@@ -6,6 +6,8 @@
 # 6_1_fill.odb, from which ORFS writes the final report, netlist and GDS.
 #
 # What it changes, each from a miss that sign-off read on the routed top:
+#  - the leaves of port registers more than 20 ps from the mean clock
+#    arrival at SS (flow/port_clocks.tcl);
 #  - setup: cells on the data paths under ECO_SETUP_MARGIN ps, and the
 #    registers that capture them, swap from LVT to SLVT of the same size;
 #  - input buffers whose input pin sees more than ECO_PORT_SLEW ps move next
@@ -37,6 +39,7 @@ proc eco_fail {message} {
 # extracted values.
 proc eco_extract {tag} {
     set spef $::env(RESULTS_DIR)/6_0_eco_$tag.spef
+    set ::eco_spef $spef
     estimate_parasitics -placement
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -94,6 +97,27 @@ foreach inst [$block getInsts] {
 remove_fillers
 set before_nets [eco_signatures $block]
 global_route -start_incremental
+
+# port registers near the mean clock arrival
+# The tree was balanced on estimated wires, and the extracted latencies of
+# the port registers miss the sign-off's 44 ps window (run 029: the weight
+# input registers up to 97 ps late, the output registers 50 ps early). Their
+# leaves move (flow/port_clocks.tcl). After each round the changed clock nets
+# lose their wires and the top is extracted again, so that those nets get
+# estimates and every other net keeps its extracted values.
+proc port_clocks_refresh {names} {
+    set block [ord::get_db_block]
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    eco_extract ports
+}
+source [file join [file dirname [info script]] .. port_clocks.tcl]
+read_sdc $::env(TIMING_CONSTRAINTS)
+eco_report "port clocks"
 
 # setup by Vt swaps
 # Only the cells of the data paths under ECO_SETUP_MARGIN change, from LVT to
@@ -175,7 +199,7 @@ puts "eco: $port_moves input buffers moved"
 # are unchanged.
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_before.spef
+    read_spef -corner $corner $::eco_spef
 }
 
 # slew, capacitance and hold

@@ -84,11 +84,15 @@ because they are written at zero input slew, without the tile's OCV and
 with the slowest clock-to-output arc used for hold (`runs/028-tile-port-slack.rst`);
 the fixes to `flow/abstract.tcl` proposed there are not yet made.
 
-Open on the tile: 60.1% utilization against 58% plus one point. The scan
-chains by clock-gate branch, balanced gated branches, a 25 ps hold budget on
-the data inputs and a 10 ps hold margin took its hold buffers from 4,899 to
-702 (run 027); the rest is the clock tree, 343 large buffers for 2,612
-registers.
+The tile was built again as run 030 (`runs/030-tile-clock-buffers.rst`)
+with a tree of BUFx8 and BUFx12 instead of BUFx16f and 45 ps counted on its
+data inputs for hold: 58.7% utilization (60.1% in run 027), 90 hold
+buffers, setup +23.9 ps and hold +8.9 ps, SIGNOFF PASS recorded
+(`build/signoff/tile-030-record`). Its views are now written at boundary
+slews with the derated checks (`flow/abstract.tcl`). The top is being built
+again on those views (run 031); until then the top's figures above are those
+of run 029 on the views of tile run 027, and the tile's figures in the table
+are those of run 027.
 
 Not shown: one uninterrupted `make signoff` from a clean checkout of the
 final commit; every stage of it ran in this build folder, and CI passed on a
