@@ -14,7 +14,9 @@
 #    to their ports;
 #  - slew and capacitance (repair_design), with ECO_SLEW_MARGIN and
 #    ECO_CAP_MARGIN percent;
-#  - hold (repair_timing -hold) with ECO_HOLD_MARGIN ps.
+#  - hold (repair_timing -hold) with ECO_HOLD_MARGIN ps;
+#  - delay cells on paths under ECO_SETUP_MARGIN one size smaller where hold
+#    allows.
 # Cells that exist before and keep their master and place are LOCKED while
 # detailed placement makes room for new and moved ones. Global routing then
 # routes the changed nets again, and detailed routing routes every net from
@@ -208,6 +210,62 @@ foreach corner $::env(CORNERS) {
 # whose buffers add load.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# delay cells on setup paths
+# Earlier port-register clocks take hold from paths that hold repair had
+# padded for the old clocks, such as wgt_data into the weight input registers
+# (two HB4 cells, 210 ps at SS, run 029), and those paths then miss setup. On
+# each path under ECO_SETUP_MARGIN, a delay cell steps down one size at a time
+# as long as every hold path through it keeps ECO_HOLD_MARGIN.
+proc eco_min_slack_through {pin} {
+    set worst 1e30
+    foreach path [find_timing_paths -path_delay min -through $pin -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
+proc eco_delay_relief {margin_ps hold_ps} {
+    set smaller {HB4xp67 HB3xp67 HB3xp67 HB2xp67 HB2xp67 HB1xp67}
+    set stepped 0
+    for {set round 0} {$round < 3} {incr round} {
+        # names first, because a swapped cell leaves the paths found before it stale
+        set cells {}
+        foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin_ps] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] eq "output" && ![get_property $pin is_hierarchical]
+                    && [regexp {^HB[2-4]xp67_} [get_property [get_cells -of_objects $pin] ref_name]]} {
+                    dict set cells [get_full_name $pin] 1
+                }
+            }
+        }
+        set changed 0
+        foreach name [dict keys $cells] {
+            set pin [get_pins $name]
+            set cell [get_cells -of_objects $pin]
+            regexp {^(HB[2-4]xp67)_ASAP7_75t_(S?L)$} [get_property $cell ref_name] -> stem vt
+            set target [get_lib_cells -quiet */[dict get $smaller $stem]_ASAP7_75t_$vt]
+            if {![llength $target]} {
+                continue
+            }
+            set original [lindex [get_lib_cells */${stem}_ASAP7_75t_$vt] 0]
+            replace_cell $cell [lindex $target 0]
+            if {[eco_min_slack_through [get_pins $name]] < $hold_ps} {
+                replace_cell [get_cells -of_objects [get_pins $name]] $original
+            } else {
+                incr changed
+                incr stepped
+            }
+        }
+        if {!$changed} {
+            break
+        }
+        eco_report "delay cells, round [expr {$round + 1}]"
+    }
+    return $stepped
+}
+puts "eco: [eco_delay_relief $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)] delay cells one size smaller"
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 eco_report "repaired, estimated"
 if {[info exists ::env(ECO_PLAN_ONLY)]} {
