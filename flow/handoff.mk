@@ -65,7 +65,7 @@ handoff-views:
 	for corner in $(HANDOFF_CORNERS); do \
 		CORNER_NAME=$$corner FLOW_HOME=$(FLOW_HOME) DATABASE=$(TOP_FINAL).odb SPEF=$(HANDOFF_WORK)/cva_top.spef \
 		SDC=$(HANDOFF_WORK)/cva_top_views.sdc TILE_VIEWS=$(TILE_VIEWS) OUT=$(HANDOFF)/cva_top_$$corner.lib \
-		ARRIVAL=$(HANDOFF_WORK)/arrival_$$corner.txt \
+		ARRIVAL=$(HANDOFF_WORK)/arrival_$$corner.txt ARCS=$(HANDOFF_WORK)/arcs_$$corner.txt \
 		openroad -exit -no_splash -threads $(HANDOFF_THREADS) $(PROJECT_ROOT)/scripts/handoff_liberty.tcl \
 			> $(HANDOFF_WORK)/liberty_$$corner.log 2>&1 || exit 1; \
 	done

@@ -52,14 +52,15 @@ for name, view_log, flat_log in args.corner:
 
 lines += [
     "",
-    "The views carry no derate, because write_timing_model leaves the SDC's",
-    "set_timing_derate out, so paths from the inputs read optimistic by about",
-    "the 5% derate of their data and clock paths. The SDC's derates then apply",
-    "to the views' clock-to-output arcs, which makes setup to the outputs a",
-    "little pessimistic. Each output has one clock-to-output arc, from its",
-    "latest path, so hold to an output reads optimistic by the spread between",
-    "its latest and earliest paths. The flat column counts the ports from the",
-    "reference registers of the integration SDC and times the tiles flat, so it",
+    "Each view's input checks are timed again with the SDC's derates, setup at",
+    "the 170 ps slew that the views allow at the inputs and hold at 10 ps, so",
+    "paths from the inputs read somewhat pessimistic. Each output has one",
+    "clock-to-output arc: the latest path in the slow and typical views, the",
+    "earliest in the fast view. Setup to an output is read with the slow view",
+    "and hold with the fast one; the other two corners of each read optimistic",
+    "by the spread between an output's latest and earliest paths. The flat",
+    "column counts the ports from the reference registers of the integration",
+    "SDC and times the tiles flat, so it",
     "is not the macro's sign-off figure.",
 ]
 with open(args.out, "w") as stream:

@@ -67,16 +67,19 @@ left free, so the scan arcs are kept and the test-mode reset bypass, a path
 of the shift period, is left out. The arcs start at the clock pins and hold
 the clock tree inside.
 
-write_timing_model leaves the SDC's timing derates out, so the views carry no
-on-chip variation and no SRAM derate. At the input ports this makes them
-optimistic against flat timing with the macro's 5% derate, by the amounts in
-compare.txt. The integration SDC keeps the derates, which then apply to the
-views' clock-to-output arcs, so these come out a little pessimistic.
+write_timing_model leaves the SDC's timing derates out and times every
+check at the session's input slew. Each view's input checks are therefore
+timed again with the derates, setup at the 170 ps slew that the view allows
+on every data input (max_transition, what a BUFx4 gives into the largest
+input load at SS) and hold at 10 ps, and written into the view. Paths from
+the inputs then read somewhat pessimistic against flat timing, by the
+amounts in compare.txt.
 
-Each output has one clock-to-output arc, from the latest path to it, and no
-separate early arc. The views therefore overstate the earliest change of an
-output, which makes hold at the receiving registers optimistic where the
-paths to one output differ much in length (cfg_hrdata, in compare.txt).
+Each output has one clock-to-output arc. The slow and typical views carry
+the latest path to each output, the fast view the earliest, so setup to an
+output is read with the slow view and hold with the fast one. Read the other
+way round, they overstate the output's timing by the spread between its
+paths (cfg_hrdata, in compare.txt).
 VDD and VSS appear in the views as plain input pins without timing.
 
 The SRAMs have a typical model only, so timing that involves an SRAM is an
