@@ -456,15 +456,34 @@ Estimates
 Timing that involves an SRAM rests on the SRAMs' typical-only Liberty (218 ps
 from clock to output, 50 ps of setup and hold at every corner, derated by
 10%) and is an estimate at every corner. The top's sign-off times the tiles
-through their Liberty views, which read optimistic at the tile ports by up
-to 67 ps against flat timing of both netlists (run 028), for three reasons:
+through their Liberty views. Up to run 029 these read optimistic at the tile
+ports by up to 67 ps against flat timing of both netlists (run 028), because
+they were written at zero input slew without max_transition, without the
+tile's OCV, and with the slowest clock-to-output arc used for hold too.
 
-- The views are written at zero input slew and carry no max_transition, so
-  the slew that the top delivers at the tile pins is never seen.
-- ``write_timing_model`` leaves out the derates, so the views have no OCV
-  inside the tile. This is 15 to 22 ps of the gap.
-- Each output has one clock-to-output arc, from its slowest path, and hold
-  uses it too. On ``ps_data[15]`` this is 13.7 ps at FF.
+From tile run 030 the views are written as follows (``flow/abstract.tcl``
+and ``flow/merge_view.py``), and the macro's hand-off views the same way
+(``scripts/handoff_liberty.tcl``):
+
+- Every input check is timed again with the SDC's 5% derates, setup at the
+  slew that the view allows on the data inputs as max_transition (200 ps
+  for the tile, 170 ps for the macro) and hold at 10 ps, close to the
+  fastest edge a pin sees. ``write_timing_model`` itself leaves the derates
+  out, and a model written with derates of 0.5 and 2.0 matched one without.
+- The slow and typical views carry each output's latest clock-to-output
+  path, the fast view its earliest. Setup to an output is read with the slow
+  view and hold with the fast one.
+- The clock pin is timed at 40 ps of slew.
+
+On the routed top of run 029, the tile views written this way read the
+mirrored tiles' broadcast inputs at +15.3 ps of setup at SS against +46.5 ps
+before and -78.4 ps flat. The rest of that gap is the slew of up to 1,247 ps
+that this top delivered at those pins, which the new max_transition of
+200 ps makes the top repair. The tile's outputs read -7.5 ps of hold at FF
+against -3.4 ps before and -16.8 ps flat. The macro's hand-off views read
+the paths from its inputs 2.9 to 5.5 ps pessimistic for hold at FF against
+flat timing (6 to 29 ps optimistic before) and the hold to cfg_hrdata 11 ps
+optimistic (146 ps before).
 
 .. list-table::
    :header-rows: 1

@@ -1000,6 +1000,21 @@ registers' median at SS. Hold repair may use HB delay cells. hclk enters on the
 north edge and drives a small tree for the register interface and the hclk side
 of the crossing.
 
+After the tree is built, each leaf buffer that stands more than 5 um from the
+median of its registers moves there, and the buffers that drive moved leaves
+follow them to the median of their own loads. The gated branches are then
+balanced as in the tile, and every leaf whose registers are clocked more than
+15 ps before the registers' mean at SS gets a BUFx4 at its input, for up to
+four rounds. Late leaves are left alone in this step, because a leaf that
+takes its clock from higher up the tree lengthens the wire above it. The
+port registers must lie within 44 ps of the mean (5% of the period) at every
+corner, and the tree is balanced on estimated wires whose latencies differ
+from the extracted ones by about 30 ps (one sigma). The post-route ECO
+therefore moves the leaves of port registers more than 20 ps from the mean
+at SS on the extracted tree: an early leaf gets a buffer at its input and a
+late one takes its clock from the net above its driver, for up to three
+rounds.
+
 Planned size
 ------------
 

@@ -147,7 +147,10 @@ proc eco_vt_swap {margin_ps rounds} {
                 if {[get_property $pin direction] ne "output" || [get_property $pin is_hierarchical]} {
                     continue
                 }
-                set cell [get_cells -of_objects $pin]
+                set cell [get_cells -quiet -of_objects $pin]
+                if {$cell eq ""} {
+                    continue
+                }
                 set master [get_property $cell ref_name]
                 if {[regexp {^(.*_ASAP7_75t_)L$} $master -> stem] && ![regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]} {
                     set faster [get_lib_cells -quiet */${stem}SL]
@@ -234,8 +237,11 @@ proc eco_delay_relief {margin_ps hold_ps} {
         foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin_ps] {
             foreach point [get_property $path points] {
                 set pin [get_property $point pin]
-                if {[get_property $pin direction] eq "output" && ![get_property $pin is_hierarchical]
-                    && [regexp {^HB[2-4]xp67_} [get_property [get_cells -of_objects $pin] ref_name]]} {
+                if {[get_property $pin direction] ne "output" || [get_property $pin is_hierarchical]} {
+                    continue
+                }
+                set cell [get_cells -quiet -of_objects $pin]
+                if {$cell ne "" && [regexp {^HB[2-4]xp67_} [get_property $cell ref_name]]} {
                     dict set cells [get_full_name $pin] 1
                 }
             }
