@@ -11,7 +11,8 @@
 #  - setup: cells on the data paths under ECO_SETUP_MARGIN ps, and the
 #    registers that capture them, swap from LVT to SLVT of the same size;
 #  - input buffers whose input pin sees more than ECO_PORT_SLEW ps move next
-#    to their ports;
+#    to their ports, and drivers more than 150 um from an output port get
+#    repeaters;
 #  - slew and capacitance (repair_design), with ECO_SLEW_MARGIN and
 #    ECO_CAP_MARGIN percent;
 #  - hold (repair_timing -hold) with ECO_HOLD_MARGIN ps;
@@ -144,13 +145,11 @@ proc eco_vt_swap {margin_ps rounds} {
             }
             foreach point [get_property $path points] {
                 set pin [get_property $point pin]
-                if {[get_property $pin direction] ne "output" || [get_property $pin is_hierarchical]} {
+                if {[get_property $pin is_port] || [get_property $pin direction] ne "output"
+                    || [get_property $pin is_hierarchical]} {
                     continue
                 }
-                set cell [get_cells -quiet -of_objects $pin]
-                if {$cell eq ""} {
-                    continue
-                }
+                set cell [get_cells -of_objects $pin]
                 set master [get_property $cell ref_name]
                 if {[regexp {^(.*_ASAP7_75t_)L$} $master -> stem] && ![regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]} {
                     set faster [get_lib_cells -quiet */${stem}SL]
@@ -199,6 +198,60 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $port_moves input buffers moved"
 
+# output repeaters
+# Repair leaves the wire from a driver to an output port alone, because a
+# port has no slew limit, and the scan chain's last buffer drives its port
+# from the tile it leaves. A driver more than 150 um from its output port
+# gets BUFx4f repeaters on the straight line to it, one for every 100 um
+# (run 031: scan_out[30], 390 um from the north row to the south edge, 681
+# ps of wire and 2,057 ps of slew at the port).
+set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set micron [$block getDbUnitsPerMicron]
+set repeaters 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || [[$driver getMaster] isBlock]} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {(abs($port_x - $driver_x) + abs($port_y - $driver_y)) / double($micron)}]
+    if {$distance <= 150} {
+        continue
+    }
+    set count [expr {int($distance / 100)}]
+    for {set index 1} {$index <= $count} {incr index} {
+        set fraction [expr {double($index) / ($count + 1)}]
+        set name "port_repeater_${repeaters}"
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setLocation [expr {int($driver_x + $fraction * ($port_x - $driver_x))}] \
+            [expr {int($driver_y + $fraction * ($port_y - $driver_y))}]
+        $inst setPlacementStatus PLACED
+        set downstream [odb::dbNet_create $block "port_repeater_net_${repeaters}"]
+        set upstream [$bterm getNet]
+        $bterm disconnect
+        $bterm connect $downstream
+        [$inst findITerm A] connect $upstream
+        [$inst findITerm Y] connect $downstream
+        incr repeaters
+    }
+    puts [format "eco: %d repeaters to output port %s, %.0f um from its driver %s" \
+        $count [$bterm getName] $distance [$driver getName]]
+}
+global_connect
+puts "eco: $repeaters output repeaters"
+
 # The swaps and moves leave the estimator's state behind the timer's
 # (EST-0104), so the extracted parasitics are read again; the pins they name
 # are unchanged.
@@ -237,11 +290,11 @@ proc eco_delay_relief {margin_ps hold_ps} {
         foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin_ps] {
             foreach point [get_property $path points] {
                 set pin [get_property $point pin]
-                if {[get_property $pin direction] ne "output" || [get_property $pin is_hierarchical]} {
+                if {[get_property $pin is_port] || [get_property $pin direction] ne "output"
+                    || [get_property $pin is_hierarchical]} {
                     continue
                 }
-                set cell [get_cells -quiet -of_objects $pin]
-                if {$cell ne "" && [regexp {^HB[2-4]xp67_} [get_property $cell ref_name]]} {
+                if {[regexp {^HB[2-4]xp67_} [get_property [get_cells -of_objects $pin] ref_name]]} {
                     dict set cells [get_full_name $pin] 1
                 }
             }
