@@ -14,25 +14,26 @@ are in `doc/interface.rst`.
 
 ![routed top](runs/top-routed.png)
 
-The routed top after its ECO (run 029), drawn from its GDS on M3 to M9 by
+The routed top after its ECO (run 031), drawn from its GDS on M3 to M9 by
 `make pictures`: eight tiles in two rows facing the spine, the weight banks
 beside each tile's pin edge, the line buffers at the west end, the window
 buffers on both sides of the keep-out, under the M8 and M9 straps of the
-supply grid. The routed tile (run 027) is in `runs/tile-routed.png`, the
+supply grid. The routed tile (run 030) is in `runs/tile-routed.png`, the
 placed top of run 017 in `runs/top-placement.png` and the global-route usage
 around the keep-out in `runs/top-congestion.png` (`make route-usage`).
 
 ## Targets and results
 
-The design is not signed off. The tile passes its whole sign-off; the top
-passes setup, IR, drc, lvs and equivalence but misses hold at FF, port skew,
-one clock-slew pin and 14 signal-slew pins, and flat timing fails.
+The design is not signed off. The tile passes its whole sign-off and the
+project's floorplan check. The top passes IR, drc, lvs, equivalence,
+crossings and the tests but misses setup and hold, the port skew, three
+clock-slew pins and four tile-pin slews, and flat timing fails.
 
 Figures name the run that made them: `runs/runs.csv` and `runs/*.rst` for
 the flow, `runs/signoff.csv` for the recorded sign-off figures. They come
-from the scripts of commit 1764e8d: the tile of run 027 and the top of run
-029 (`make top-eco` on its routed layout), each with a whole sign-off run
-with `--record` (`build/signoff/tile-027-record` and `build/signoff/top-full`),
+from the scripts of commit 07a0f49: the tile of run 030 and the top of run
+031 (`make top-eco` on its routed layout), each with a whole sign-off run
+with `--record` (`build/signoff/tile-030-record` and `build/signoff/top-full`),
 and the project's checks run on those layouts. These runs were made in one
 build folder stage by stage, not as one `make signoff` from a clean
 checkout. SRAM timing rests on a typical-only model, and the top's sign-off
@@ -41,22 +42,22 @@ they enter.
 
 | target | required | measured | source |
 |---|---|---|---|
-| throughput, sustained workload | one output block per 128 clk cycles | 128.00 cycles a block over two strips, vin always valid, vout always ready, on RTL and on the synthesized and final netlists of both levels | `make throughput-power`, runs 027 and 029 |
-| power | (no limit) | macro 310.3 mW at TT on the workload: top cells 33.2 mW, SRAMs 117.0 mW, eight tiles at 20.0 mW | `make throughput-power`, runs 027 and 029 |
+| throughput, sustained workload | one output block per 128 clk cycles | 128.00 cycles a block over two strips, vin always valid, vout always ready, on RTL and on the synthesized and final netlists of both levels | `make throughput-power`, runs 030 and 031 |
+| power | (no limit) | macro 303.1 mW at TT on the workload: top cells 37.9 mW, SRAMs 117.1 mW, eight tiles at 18.53 mW | `make throughput-power`, runs 030 and 031 |
 | bit-exact against the model | every output word | 12 runs pass at both levels, 7 cases, and on the final netlists (gatesim); the tile's own testbench, 2 runs | sign-off `bench`, `gatesim` |
 | mutants | 26 of 30, 14 of 20 in control | top 29/30 and 19/20, tile 29/30 and 17/20 | `doc/verification.rst` |
 | coverage | 90% lines and branches | passes at both levels | sign-off `coverage` |
-| compute clock, tile | 888.89 ps at SS with 5% OCV, hold at FF | setup +22.1 ps at SS, hold +6.7 ps at FF, extracted | tile sign-off, run 027 |
-| compute clock, top | the same | setup +2.6 ps at SS; hold -26.1 ps at FF on 46 endpoints (worst `wgt_data` into the weight input registers) and -3.2 ps at TT on 1, SS passes | top sign-off, run 029 |
-| flat timing across the hierarchy | the same | func: setup -78.4 ps at SS, hold -48.5 ps at FF (-16.8 ps at the tile ports); shift now times the registers behind clock gates and fails too | `make flat-timing`, run 029 |
-| tile outline | 58%, about 2.2:1, pins on one long edge | 57.4% placed, 60.1% final (64.7% in run 023); 120.10 x 57.24 um (2.10:1), die area 6,874.3 um2 within its 6,875; all pins north | runs 027, `make floorplan-check-final` |
-| top outline | 46%, about 1.3:1, channels at most 12 um | 47.0% final; 497.66 x 377.46 um (1.32:1), die area 187,848 um2 within its 187,850; channels 4.32 um | run 029, `make floorplan-check-final` |
-| keep-out | 20 x 20 um at 45% / 55%, no cells, no M1-M4 | centred at (223.95, 207.60) um; no cell and no M1-M4 shape inside the final top | `make keepout-check`, run 029 |
-| SLVT share | at most 32% | final: tile 21.2%, top 7.0%, all levels 19.4% | `make vt-share-final`, runs 027 and 029 |
-| size | about 215,000 cells, 18 SRAMs; planned 264,900 (specification, Planned size) | 279,625 final standard cells, 5.6% over the plan: tile 30,512 (+4.1%), top 35,529 (+16.5%, over its 10%); 18 SRAMs | `make cell-count-final`, runs 027 and 029 |
-| scan | chains of at most 2,000 flops | 4 chains of 653 a tile, each walking one clock-gate branch after another; 32 tile chains and 8 top chains, longest 696; all shift on the final netlists | `make scan-shift-final`, run 029 |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.18% VDD, 0.19% VSS; top 1.21% VDD, 1.19% VSS with each tile at one node (4.05% and 3.74% in run 026), 0.67% VDD and 0.71% VSS with each tile's power spread over its pins | sign-off `ir`, runs 027 and 029; `make ir-spread` |
-| full sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (26 checks, run 027); top: 24 checks pass, hold, clocks and electrical open in `signoff/pending` | runs 027, 029 |
+| compute clock, tile | 888.89 ps at SS with 5% OCV, hold at FF | setup +23.9 ps at SS, hold +8.9 ps at FF, extracted | tile sign-off, run 030 |
+| compute clock, top | the same | setup -36.5 ps at SS on 48 endpoints (the line buffer's read base into the window builder's slice registers); hold -51.8 ps at SS, -44.3 ps at TT, -43.1 ps at FF on 60 to 92 endpoints (worst `vout_ready` into `u_output/credit_return`); run 029 read +2.6 ps and -26.1 ps | top sign-off, run 031 |
+| flat timing across the hierarchy | the same | func: setup -36.5 ps at SS, hold -51.3 ps at SS and -43.9 ps at FF, the top's own paths as in its sign-off; at the tile ports setup +46.9 ps at SS, hold -14.3 ps at FF (mirrored tiles' `ps` outputs); shift fails on the same hold paths | `make flat-timing`, runs 030 and 031 |
+| tile outline | 58%, about 2.2:1, pins on one long edge | 58.7% final (60.1% in run 027, 64.7% in run 023); 120.10 x 57.24 um (2.10:1), die area 6,874.3 um2 within its 6,875; all pins north | run 030, `make floorplan-check-final` |
+| top outline | 46%, about 1.3:1, channels at most 12 um | 47.3% final, over 46% plus one point (47.0% in run 029); 497.66 x 377.46 um (1.32:1), die area 187,848 um2 within its 187,850; channels 4.32 um | run 031, `make floorplan-check-final` |
+| keep-out | 20 x 20 um at 45% / 55%, no cells, no M1-M4 | centred at (223.95, 207.60) um; no cell and no M1-M4 shape inside the final top | `make keepout-check`, run 031 |
+| SLVT share | at most 32% | final: tile 21.6%, top 6.5%, all levels 19.4% | `make vt-share-final`, runs 030 and 031 |
+| size | about 215,000 cells, 18 SRAMs; planned 264,900 (specification, Planned size) | 281,003 final standard cells, 6.1% over the plan: tile 29,932 (+2.2%), top 41,547 (+36.2%, over its 10%: broadcast repeaters for the tile pins' 200 ps and hold buffers, run 031); 18 SRAMs | `make cell-count-final`, runs 030 and 031 |
+| scan | chains of at most 2,000 flops | 4 chains of 653 a tile, each walking one clock-gate branch after another; 32 tile chains and 8 top chains, longest 696; all shift on the final netlists | `make scan-shift-final`, runs 030 and 031 |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.15% VDD, 0.15% VSS; top 1.13% VDD, 1.10% VSS with each tile at one node (4.05% and 3.74% in run 026), 0.78% VDD and 0.74% VSS with each tile's power spread over its pins | sign-off `ir`, runs 030 and 031; `make ir-spread` |
+| full sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (27 checks, run 030); top: SIGNOFF FAIL, 26 checks pass, slack fails (setup had no pending row when it ran), clocks and electrical open in `signoff/pending` | runs 030, 031 |
 
 ## Status
 
@@ -66,37 +67,32 @@ bit-exact reference model and its vectors, the RTL of both levels at full
 size (eight tiles, 18 SRAMs), frozen at cffc2bb with one later change for
 the top's port registers (review row R18), the self-checking testbenches
 with mutants and coverage, constraints for both levels and modes, and both
-levels routed to GDS. The tile's sign-off reads SIGNOFF PASS (run 027),
-though its utilization misses the project's floorplan check. The top has a routed
-database, a post-route ECO, a GDS and a whole sign-off run with every miss
-listed in `signoff/pending`. The hand-off views build with `make handoff`.
+levels routed to GDS. The tile (run 030, `runs/030-tile-clock-buffers.rst`)
+reads SIGNOFF PASS and passes the floorplan check at 58.7%, after its clock
+tree went from BUFx16f to BUFx8 and BUFx12 and its data inputs count on
+45 ps for hold (90 hold buffers, 702 in run 027). Its timing views are now
+written at boundary slews with the tile's derated checks, and read within
+4 ps of flat timing or below it at every port group but two. The hand-off
+views build with `make handoff` and are written the same way.
 
-Open, on the top (run 029, `runs/029-top-grid-clocks.rst`): hold at FF on
-the weight input registers, which now hang on the free tree's latest leaves,
-the port skew of the same registers (97 ps at SS against 44 ps), one clock
-pin at 97.7 ps of slew, 14 signal pins over 320 ps at SS, and 16.5% growth
-over the planned size. The gated branches were balanced on estimated clock
-wires, and on the routed clock they spread over 136 ps at SS.
+Open, on the top (run 031, `runs/031-top-views-port-clocks.rst`): setup
+(-36.5 ps at SS), hold (-51.8 ps at SS, -43.1 ps at FF), the port skew
+(92.6 ps at SS against 44 ps), three clock pins at up to 152.8 ps of slew
+and four tile pins over the views' 200 ps. Run 031 is worse than run 029 on
+setup and hold. Its ECO moved the port registers' leaves on the extracted
+tree (no port register over 44 ps on its estimates), but the clock nets it
+changed routed slower than estimated, and its hold repair had trimmed the
+paths for the estimated clock. The top's cells grew to 41,547 (+36.2% over
+the plan) and its utilization to 47.3%, from the broadcast repeaters that
+the tile pins' slew limit needs and from hold buffers into one SRAM.
 
-Open across the levels: flat timing (-78.4 ps setup, -48.5 ps hold). The
-tile's views read the paths through its ports better than the netlists
-because they are written at zero input slew, without the tile's OCV and
-with the slowest clock-to-output arc used for hold (`runs/028-tile-port-slack.rst`);
-the fixes to `flow/abstract.tcl` proposed there are not yet made.
-
-The tile was built again as run 030 (`runs/030-tile-clock-buffers.rst`)
-with a tree of BUFx8 and BUFx12 instead of BUFx16f and 45 ps counted on its
-data inputs for hold: 58.7% utilization (60.1% in run 027), 90 hold
-buffers, setup +23.9 ps and hold +8.9 ps, SIGNOFF PASS recorded
-(`build/signoff/tile-030-record`). Its views are now written at boundary
-slews with the derated checks (`flow/abstract.tcl`). The top is being built
-again on those views (run 031); until then the top's figures above are those
-of run 029 on the views of tile run 027, and the tile's figures in the table
-are those of run 027.
+Open across the levels: flat timing, which now reads the same paths as the
+top's sign-off (-36.5 ps setup, -51.3 ps hold) and at the tile ports setup
++46.9 ps and hold -14.3 ps at FF (-78.4 and -16.8 ps on run 029).
 
 Not shown: one uninterrupted `make signoff` from a clean checkout of the
 final commit; every stage of it ran in this build folder, and CI passed on a
-clean clone of commit b33006f (15 steps), the last change to anything but
+clean clone of commit 07a0f49 (15 steps), the last change to anything but
 records and documents.
 
 Known weaknesses are listed in `doc/verification.rst` (mutant survivors that
