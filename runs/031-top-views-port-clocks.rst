@@ -185,12 +185,15 @@ scan_in    179.5 / 217.2     54.6 / 63.5       37.4 / 38.6       148.7 / 153.2
 scan_out   410.6 / 388.9     155.7 / 134.5     67.8 / 78.5       203.2 / 220.5
 =========  ================  ================  ================  ================
 
-The views now read within 4 ps of flat timing or below it in every group
-but the broadcast into the mirrored row (64.0 against 46.9 ps, the view's
-200 ps slew against the pins' own) and the scan outputs of the R0 row
-(410.6 against 388.9 ps), where the tile's clock pin sees more than the 40
-ps of slew the view assumes. The tiles' outputs (``ps``) miss hold at FF on
-the mirrored row in both readings.
+The views now read at most 21.7 ps better than flat timing in any cell of
+the table, against 125 ps on run 029, and worse than flat in 13 of the 24.
+They read more than 4 ps better in five: the scan outputs' setup at SS
+(21.7 ps R0, 21.2 ps MX), where the tile's clock pin sees more than the 40
+ps of slew the view assumes; the broadcast into the mirrored row (17.1 ps),
+the view's 200 ps slew against the pins' own; the tiles' outputs' setup at
+SS on the R0 row (12.3 ps) and the weight data's hold at FF on the R0 row
+(10.7 ps). These were not traced further. The tiles' outputs (``ps``) miss
+hold at FF on the mirrored row in both readings.
 
 Cause of the regression, and next
 ---------------------------------

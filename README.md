@@ -71,8 +71,8 @@ levels routed to GDS. The tile (run 030, `runs/030-tile-clock-buffers.rst`)
 reads SIGNOFF PASS and passes the floorplan check at 58.7%, after its clock
 tree went from BUFx16f to BUFx8 and BUFx12 and its data inputs count on
 45 ps for hold (90 hold buffers, 702 in run 027). Its timing views are now
-written at boundary slews with the tile's derated checks, and read within
-4 ps of flat timing or below it at every port group but two. The hand-off
+written at boundary slews with the tile's derated checks, and read at most
+21.7 ps better than flat timing at any port group (125 ps on run 029). The hand-off
 views build with `make handoff` and are written the same way.
 
 Open, on the top (run 031, `runs/031-top-views-port-clocks.rst`): setup
