@@ -186,7 +186,7 @@ scan_out   410.6 / 388.9     155.7 / 134.5     67.8 / 78.5       203.2 / 220.5
 =========  ================  ================  ================  ================
 
 The views now read at most 21.7 ps better than flat timing in any cell of
-the table, against 125 ps on run 029, and worse than flat in 13 of the 24.
+the table, against 125 ps on run 029, and worse than flat in 17 of the 24.
 They read more than 4 ps better in five: the scan outputs' setup at SS
 (21.7 ps R0, 21.2 ps MX), where the tile's clock pin sees more than the 40
 ps of slew the view assumes; the broadcast into the mirrored row (17.1 ps),
