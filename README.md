@@ -81,8 +81,8 @@ Open, on the top (run 031, `runs/031-top-views-port-clocks.rst`): setup
 and four tile pins over the views' 200 ps. Run 031 is worse than run 029 on
 setup and hold. Its ECO moved the port registers' leaves on the extracted
 tree (no port register over 44 ps on its estimates), but the clock nets it
-changed routed slower than estimated, and its hold repair had trimmed the
-paths for the estimated clock. The top's cells grew to 41,547 (+36.2% over
+changed routed slower than estimated, after its hold repair and delay-cell
+step had sized the paths for the estimated clock. The top's cells grew to 41,547 (+36.2% over
 the plan) and its utilization to 47.3%, from the broadcast repeaters that
 the tile pins' slew limit needs and from hold buffers into one SRAM.
 
