@@ -56,7 +56,7 @@ TOP_STAGES = $(call stage,1_1_yosys_canonicalize.rtlil,$(TOP_CONFIG) $(call leve
 
 .PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-abstract
 .PHONY: top-synth top-views top-floorplan top-gpl top-place top-cts
-.PHONY: top-grt top-route top-final top-eco top-signoff flat-timing tile-port-slack
+.PHONY: top-grt top-route top-final top-eco1 top-eco2 top-eco top-signoff flat-timing tile-port-slack
 .PHONY: floorplan-check floorplan-check-top floorplan-check-final
 
 # tile
@@ -159,30 +159,49 @@ top-final: top-views
 	$(call stamp,$(TOP_RESULTS),$(TOP_STAGES))
 
 # post-route ECO
-# flow/cva_top/eco.tcl repairs the routed top in the variant eco, whose final
-# database, netlist and GDS sign-off and the checks read. The stage is judged
-# by the sums of its inputs and settings, kept beside its GDS.
+# flow/cva_top/eco.tcl repairs the routed top in three passes, each from the
+# routed top of the one before: pass 1 in the variant eco1 from the base
+# run's, pass 2 in eco2, pass 3 in eco. Pass 3's final database, netlist and
+# GDS are what sign-off and the checks read. Each pass is judged by the sums of its inputs
+# and settings, kept beside its result.
+TOP_ECO1_RESULTS = $(PROJECT_ROOT)/build/cva_top/results/asap7/cva_top/eco1
+TOP_ECO2_RESULTS = $(PROJECT_ROOT)/build/cva_top/results/asap7/cva_top/eco2
 TOP_ECO_RESULTS = $(PROJECT_ROOT)/build/cva_top/results/asap7/cva_top/eco
-TOP_ECO_LOG = $(PROJECT_ROOT)/build/cva_top/logs/asap7/cva_top/eco/6_0_eco.log
-TOP_ECO_SETTINGS = ECO_SETUP_MARGIN=15 ECO_PORT_SLEW=288 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_HOLD_MARGIN=10
-TOP_ECO_INPUTS = $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc \
-	$(PROJECT_ROOT)/flow/cva_top/eco.tcl $(PROJECT_ROOT)/flow/port_clocks.tcl $(PROJECT_ROOT)/$(TOP_CONFIG) $(PROJECT_ROOT)/flow/cva_top/final_report.tcl
+TOP_ECO_SETTINGS = ECO_SETUP_MARGIN=15 ECO_PORT_SLEW=288 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_HOLD_MARGIN=10 \
+	ECO_CLOCK_SLEW=50 ECO_TILE_SLEW=180
+TOP_ECO_SCRIPTS = $(PROJECT_ROOT)/flow/cva_top/eco.tcl $(PROJECT_ROOT)/flow/port_clocks.tcl \
+	$(PROJECT_ROOT)/flow/port_registers.tcl $(PROJECT_ROOT)/flow/port_clock_sizing.tcl \
+	$(PROJECT_ROOT)/$(TOP_CONFIG) $(PROJECT_ROOT)/flow/cva_top/final_report.tcl
 
-top-eco: top-final
-	@sums=$$( (cd / && sha256sum $(TOP_ECO_INPUTS) | sed 's|  /.*/|  |'; echo '$(TOP_ECO_SETTINGS)') | sha256sum | cut -c1-64); \
-	if [ -f $(TOP_ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(TOP_ECO_RESULTS)/6_final.gds.inputs 2>/dev/null)" = "$$sums" ]; then \
-		echo "top-eco: up to date"; exit 0; \
+# $(call eco_pass,pass,variant,input results folder,stamp file)
+define eco_pass
+sums=$$( (cd / && sha256sum $(3)/6_1_fill.odb $(3)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_SCRIPTS) \
+		| sed 's|  /.*/|  |'; echo '$(TOP_ECO_SETTINGS) ECO_PASS=$(1)') | sha256sum | cut -c1-64); \
+	results=$(PROJECT_ROOT)/build/cva_top/results/asap7/cva_top/$(2); \
+	if [ -f $$results/$(4) ] && [ "$$(cat $$results/$(4).inputs 2>/dev/null)" = "$$sums" ]; then \
+		echo "top-eco pass $(1): up to date"; exit 0; \
 	fi; \
-	for kind in results logs reports objects; do rm -rf $(PROJECT_ROOT)/build/cva_top/$$kind/asap7/cva_top/eco; done; \
-	mkdir -p $(TOP_ECO_RESULTS); \
-	cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_0_eco_in.odb; \
-	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_0_eco_in.sdc; \
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc; \
-	$(top_flow) FLOW_VARIANT=eco $(TOP_ECO_SETTINGS) RUN_LOG_NAME_STEM=6_0_eco \
+	for kind in results logs reports objects; do rm -rf $(PROJECT_ROOT)/build/cva_top/$$kind/asap7/cva_top/$(2); done; \
+	mkdir -p $$results; \
+	cp $(3)/6_1_fill.odb $$results/6_0_eco_in.odb; \
+	cp $(3)/6_1_fill.sdc $$results/6_0_eco_in.sdc; \
+	cp $(TOP_RESULTS)/6_final.sdc $$results/6_final.sdc; \
+	$(top_flow) FLOW_VARIANT=$(2) $(TOP_ECO_SETTINGS) ECO_PASS=$(1) RUN_LOG_NAME_STEM=6_0_eco \
 		RUN_SCRIPT=$(PROJECT_ROOT)/flow/cva_top/eco.tcl run; \
-	grep -q '^eco: done' $(TOP_ECO_LOG) || { echo "top-eco: the ECO did not finish"; exit 1; }; \
-	$(top_flow) FLOW_VARIANT=eco do-6_report do-gds; \
-	echo "$$sums" > $(TOP_ECO_RESULTS)/6_final.gds.inputs
+	grep -q '^eco: done' $(PROJECT_ROOT)/build/cva_top/logs/asap7/cva_top/$(2)/6_0_eco.log \
+		|| { echo "top-eco pass $(1): the ECO did not finish"; exit 1; }; \
+	if [ $(1) = 3 ]; then $(top_flow) FLOW_VARIANT=$(2) do-6_report do-gds || exit 1; fi; \
+	echo "$$sums" > $$results/$(4).inputs
+endef
+
+top-eco1: top-final
+	@$(call eco_pass,1,eco1,$(TOP_RESULTS),6_1_fill.odb)
+
+top-eco2: top-eco1
+	@$(call eco_pass,2,eco2,$(TOP_ECO1_RESULTS),6_1_fill.odb)
+
+top-eco: top-eco2
+	@$(call eco_pass,3,eco,$(TOP_ECO2_RESULTS),6_final.gds)
 
 top-signoff: top-eco
 	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/cva_top.toml -j $(TOP_CORES) --out $(TOP_SIGNOFF)

@@ -1,13 +1,23 @@
 # Post-route ECO of the top (make top-eco)
 #
 # Reads the routed and filled top (6_0_eco_in.odb, a copy of the base run's
-# 6_1_fill.odb), extracts it, repairs what the routed top still misses, and
+# or pass 1's 6_1_fill.odb), extracts it, repairs what the routed top still misses, and
 # routes the top again from its global routes. Its result is this variant's
 # 6_1_fill.odb, from which ORFS writes the final report, netlist and GDS.
 #
+# It runs three times (ECO_PASS), each pass on the routed and extracted
+# result of the one before: pass 1 on the base run's routed top; pass 2
+# repairs the data paths against pass 1's clock edits once they are routed;
+# pass 3 moves the port registers' clocks by cell choice alone and repairs
+# again.
+#
 # What it changes, each from a miss that sign-off read on the routed top:
-#  - the leaves of port registers more than 20 ps from the mean clock
-#    arrival at SS (flow/port_clocks.tcl);
+#  - pass 1: the leaves of port registers more than 20 ps from the mean
+#    clock arrival at SS (flow/port_clocks.tcl);
+#  - passes 2 and 3: register clock pins over ECO_CLOCK_SLEW ps and tile
+#    inputs over ECO_TILE_SLEW ps at SS get a buffer beside them;
+#  - pass 3: clock buffers above port registers more than 25 ps from the
+#    mean step to faster or slower cells (flow/port_clock_sizing.tcl);
 #  - setup: cells on the data paths under ECO_SETUP_MARGIN ps, and the
 #    registers that capture them, swap from LVT to SLVT of the same size;
 #  - input buffers whose input pin sees more than ECO_PORT_SLEW ps move next
@@ -118,9 +128,136 @@ proc port_clocks_refresh {names} {
     }
     eco_extract ports
 }
-source [file join [file dirname [info script]] .. port_clocks.tcl]
-read_sdc $::env(TIMING_CONSTRAINTS)
-eco_report "port clocks"
+if {$::env(ECO_PASS) == 1} {
+    source [file join [file dirname [info script]] .. port_clocks.tcl]
+    read_sdc $::env(TIMING_CONSTRAINTS)
+    eco_report "port clocks"
+}
+
+# Passes 2 and 3 work on the routed and extracted result of the pass before
+# and leave the clock tree's wires as routed, apart from the register clock
+# pins below: a clock
+# edit judged on estimates needs a further routing and extraction before its
+# paths can be repaired (run 031: leaves estimated at +19 ps routed +93 ps).
+if {$::env(ECO_PASS) >= 2} {
+    # insert_buffer stops with EST-0104 right after read_spef: estimate, and
+    # read the extracted values over the estimates again
+    estimate_parasitics -placement
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::eco_spef
+    }
+    # register clock pins on a long branch net
+    # The tree builder hung a few registers on an upper branch net, up to
+    # 133 um from its driver (run 031: u_output/rounded_valid, 152.8 ps of
+    # clock slew at TT against 60 ps, and 154.9 ps at SS, since the wire sets
+    # it). A BUFx4 beside each register whose clock pin sees more than
+    # ECO_CLOCK_SLEW ps at SS takes the long wire, and drives the register
+    # over a few microns.
+    set clock_buffer BUFx4_ASAP7_75t_L
+    set pass2_nets {}
+    set slow_pins 0
+    set micron [$block getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        # registers only, as sign-off counts them: a buffer at a clock
+        # gate's input would move its whole branch
+        if {![regexp {^(SDF|DFF)} $master]} {
+            continue
+        }
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+            continue
+        }
+        set pin [get_pins -quiet "[$inst getName]/CLK"]
+        if {![llength $pin]} {
+            eco_fail "no timing pin for [$inst getName]/CLK"
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew <= $::env(ECO_CLOCK_SLEW)} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set net [[$clock_pin getNet] getName]
+        insert_buffer -buffer_cell $clock_buffer -net $net -load_pins [list "[$inst getName]/CLK"] \
+            -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+            -buffer_name eco_clock_pin_$slow_pins -net_name eco_clock_pin_net_$slow_pins
+        puts [format "eco: %s/CLK %.1f ps at SS on %s, buffered" [$inst getName] $slew $net]
+        lappend pass2_nets $net
+        incr slow_pins
+    }
+    puts "eco: $slow_pins register clock pins buffered"
+
+    # tile inputs over the view's slew limit
+    # Broadcast nets into the tiles run in the channels between the tile
+    # rows, and some routed far round (run 031: u_tile_4 bc_data[492], 755 ps
+    # against 200 ps, 80 um from its driver by the straight way). Repair reads
+    # its own estimate of such a net, which is short. Each tile input over
+    # ECO_TILE_SLEW ps at SS gets a BUFx12f in the channel beside its pin, and
+    # the net from the driver to it is global-routed again.
+    set tile_buffer BUFx12f_ASAP7_75t_L
+    set tile_pins 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || [string match fakeram* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set name "[$inst getName]/[[$iterm getMTerm] getName]"
+            set pin [get_pins -quiet $name]
+            if {![llength $pin]} {
+                eco_fail "no timing pin for $name"
+            }
+            set slew [get_property $pin slew_max]
+            if {$slew <= $::env(ECO_TILE_SLEW)} {
+                continue
+            }
+            lappend pass2_nets [[$iterm getNet] getName]
+            # one micron outside the tile's edge nearest to the pin
+            set pin_box [$iterm getBBox]
+            set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+            set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+            set edges [list [list [expr {$px - [$box xMin]}] [expr {[$box xMin] - $micron}] $py] \
+                [list [expr {[$box xMax] - $px}] [expr {[$box xMax] + $micron}] $py] \
+                [list [expr {$py - [$box yMin]}] $px [expr {[$box yMin] - $micron}]] \
+                [list [expr {[$box yMax] - $py}] $px [expr {[$box yMax] + $micron}]]]
+            lassign [lindex [lsort -real -index 0 $edges] 0] distance bx by
+            insert_buffer -buffer_cell $tile_buffer -net [[$iterm getNet] getName] -load_pins [list $name] \
+                -location [list [expr {double($bx) / $micron}] [expr {double($by) / $micron}]] \
+                -buffer_name eco_tile_pin_$tile_pins -net_name eco_tile_pin_net_$tile_pins
+            puts [format "eco: %s %.1f ps at SS, buffered" $name $slew]
+            incr tile_pins
+        }
+    }
+    puts "eco: $tile_pins tile input pins buffered"
+
+    # The nets that lost a pin lose their wires and get estimates, as the
+    # port clocks' nets do in pass 1; the rest keep their extracted values.
+    if {[llength $pass2_nets]} {
+        port_clocks_refresh [lsort -unique $pass2_nets]
+        read_sdc $::env(TIMING_CONSTRAINTS)
+        foreach corner $::env(CORNERS) {
+            read_spef -corner $corner $::eco_spef
+        }
+        eco_report "pins buffered"
+    }
+}
+
+# port registers' clocks by cell choice (flow/port_clock_sizing.tcl)
+# Pass 3 works on pass 2's routed tree, with the clock pins of pass 2
+# buffered: clock buffers change master only, so the extracted parasitics
+# keep timing them, and the port budgets are read again from the new mean.
+if {$::env(ECO_PASS) >= 3} {
+    source [file join [file dirname [info script]] .. port_clock_sizing.tcl]
+    estimate_parasitics -placement
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::eco_spef
+    }
+    read_sdc $::env(TIMING_CONSTRAINTS)
+    eco_report "port clock sizing"
+}
 
 # setup by Vt swaps
 # Only the cells of the data paths under ECO_SETUP_MARGIN change, from LVT to
@@ -266,6 +403,14 @@ foreach corner $::env(CORNERS) {
 # whose buffers add load.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+# A path whose setup slack at SS cannot pay for the full margin at FF (a
+# delay cell costs about 2.5 times at SS what it gives at FF) is left by the
+# repair above; pass 3 repairs those again at no margin (on run 031's routed
+# top after the port clock sizing, the weight inputs had 53 ps of setup and
+# missed hold by 16 ps).
+if {$::env(ECO_PASS) >= 3 && [sta::worst_slack_cmd min] < 0} {
+    repair_timing -hold -hold_margin 0
+}
 
 # delay cells on setup paths
 # Earlier port-register clocks take hold from paths that hold repair had
