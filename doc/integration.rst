@@ -12,12 +12,13 @@ the Shebelle-CVA interface document.
 Figures name the run that made them (``runs/runs.csv`` and the run records).
 The hand-off views described here were last built from the top after its
 post-route ECO of run 026, which contains the tile of run 023. Both levels
-have since been built again: the tile in run 027 and the top on it in run
-029, with the new supply grid. The macro is not signed off. The top's
-sign-off on run 029 leaves hold at FF, port skew, clock slew and signal slew
-open as ``signoff/pending`` lists them; setup and IR drop pass. Where this
-document gives run 026's figures, ``make handoff`` on the current databases
-gives run 029's.
+have since been built again: the tile last in run 030 and the top on it in
+run 031, with the new supply grid, and the top's ECO again in run 032. The
+macro is not signed off. The top's sign-off on run 032 leaves hold at FF,
+port skew and one pin's signal slew open as ``signoff/pending`` lists them;
+setup, clock slew and IR drop pass. Where this document gives run 026's or
+run 029's figures, ``make handoff`` on the current databases gives run
+032's; this document was not brought up to those figures.
 
 
 Instances and orientation

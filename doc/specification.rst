@@ -1009,11 +1009,18 @@ four rounds. Late leaves are left alone in this step, because a leaf that
 takes its clock from higher up the tree lengthens the wire above it. The
 port registers must lie within 44 ps of the mean (5% of the period) at every
 corner, and the tree is balanced on estimated wires whose latencies differ
-from the extracted ones by about 30 ps (one sigma). The post-route ECO
-therefore moves the leaves of port registers more than 20 ps from the mean
-at SS on the extracted tree: an early leaf gets a buffer at its input and a
-late one takes its clock from the net above its driver, for up to three
-rounds.
+from the extracted ones by 15 to 22 ps (one sigma) and up to 61 ps, by group
+rather than at random (run 032). The post-route ECO runs in three passes,
+each on the routed and extracted top of the one before. Pass 1 moves the
+leaves of port registers more than 20 ps from the mean at SS on the
+extracted tree: an early leaf gets a buffer at its input and a late one
+takes its clock from the net above its driver, for up to three rounds; the
+changed nets are judged on estimates. Pass 2 repairs the data paths against
+those clocks once they are routed. Pass 3 moves the port registers' clocks
+again with edits whose parasitics are known: a clock buffer whose single
+load is another clock buffer is removed with its two nets' extracted
+networks joined where it stood, and clock buffers above late or early port
+registers step between LVT and SLVT.
 
 Planned size
 ------------

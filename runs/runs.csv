@@ -30,3 +30,4 @@ run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 029,cva_top,ECO (GDS),2.6,0.0,-26.1,0,0,5032.4,35529,"tile 027 views, weight input registers ungated, grid M7 5.4 / M8 10.8 / M9 16 um, leaves at their loads, gated branches balanced on estimates, scan by branch; routed -31.7 ps before the ECO; sign-off: setup passes, IR 1.21%, 1 clock-slew pin, port skew 97 ps, hold -26.1 ps at FF on 46 wgt_data paths, 14 slew pins; flat setup -78.4 ps, hold -48.5 ps"
 030,cva_tile,final (GDS),23.9,0.0,8.9,0,0,3878.8,29932,"tree from BUFx4f to BUFx12 (339 BUFx8, 28 BUFx12: 65.8 um2 against 110.0), 45 ps counted on the data inputs for hold; 90 hold buffers against 702; 58.7% utilization against 60.1%; 18.53 mW; sign-off PASS, recorded"
 031,cva_top,ECO (GDS),-36.5,-596.7,-51.8,0,0,5723.0,41547,"tile 030 views at boundary slews with derated checks; leaves and their drivers at their loads, early leaves buffered; ECO: port-register leaves moved on the extracted tree, output repeaters, delay cells stepped down; sign-off FAIL: setup -36.5 ps, hold -51.8 ps SS / -43.1 ps FF, port skew 92.6 ps, 3 clock-slew pins, 4 tile-pin slews; the changed clock nets routed slower than estimated; flat at the tile ports +46.9 / -14.3 ps"
+032,cva_top,ECO (GDS),10.2,0.0,-22.5,0,0,5754.6,41849,"run 031 base and ECO as pass 1; pass 2 repairs against the routed clocks, buffers 4 register clock pins and 8 tile inputs; pass 3 bypasses 15 single-load clock buffers with their nets' extractions joined and steps 10 to SLVT; sign-off FAIL: hold -22.5 ps at FF (34 wgt_data paths), port skew 61.7 ps (38 over at SS), 1 slew pin (329.9 ps); setup, clock slew, drc, lvs pass"
