@@ -256,8 +256,11 @@ Next
 - Port skew: the weight input registers' leaves are fed over 200 um from one
   level-2 buffer (``clkbuf_2_0_1_clk_regs``), which the tree stage's leaf
   moves left with a 250 um bounding box. Build that branch with a buffer
-  near the west edge in the tree stage, and move port-register leaves there
-  (flow/port_clocks.tcl on the tree's estimates) before timing repair.
+  near the west edge in the tree stage. Running ``flow/port_clocks.tcl`` in
+  the tree stage as it stands does not serve: a trial on run 031's placed
+  top (tree stage only, 6 threads) raised 37 leaves and took the estimated
+  worst port register from +96.7 ps to +128.3 ps, because each raised leaf
+  lengthens the net above it.
 - The input-port move in the ECO should take any cell on an input net, hold
   buffers included.
 - Cell count and utilization: choose SRAM clock taps with the difference
