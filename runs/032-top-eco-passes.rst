@@ -258,9 +258,10 @@ Next
   moves left with a 250 um bounding box. Build that branch with a buffer
   near the west edge in the tree stage. Running ``flow/port_clocks.tcl`` in
   the tree stage as it stands does not serve: a trial on run 031's placed
-  top (tree stage only, 6 threads) raised 37 leaves and took the estimated
-  worst port register from +96.7 ps to +128.3 ps, because each raised leaf
-  lengthens the net above it.
+  top (tree stage only, 6 threads) raised 37 leaves: on the estimates the
+  port registers over 44 ps went from 43 to 6, but the worst from +96.7 ps
+  to +128.3 ps, because each raised leaf lengthens the net above it, and
+  those estimates are the ones that routing missed by up to 61 ps.
 - The input-port move in the ECO should take any cell on an input net, hold
   buffers included.
 - Cell count and utilization: choose SRAM clock taps with the difference

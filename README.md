@@ -105,7 +105,7 @@ flat at any port group.
 Not shown: one uninterrupted `make signoff` from a clean checkout of the
 final commit; every stage of it ran in this build folder, run 031's base
 and ECO pass in the session before run 032's passes 2 and 3, and CI passed
-on a clean clone of commit 0c4a3a4 (15 steps, 22.5 minutes, empty HOME),
+on a clean clone of commit dc3f7b4 (15 steps, 22.5 minutes, empty HOME),
 the last change to anything but this sentence.
 
 Known weaknesses are listed in `doc/verification.rst` (mutant survivors that
