@@ -339,10 +339,10 @@ for {set bypass_round 0} {$bypass_round < 2} {incr bypass_round} {
             puts "port clock sizing: $buffer bypassed, $leaf on $input"
         }
         set ::eco_spef $bypass_file
+        # the joined nets' parasitics in the new file hold (eco.tcl)
+        eco_spef_mark_fresh [lmap entry $bypasses {lindex $entry 2}]
         estimate_parasitics -placement
-        foreach corner $::env(CORNERS) {
-            read_spef -corner $corner $::eco_spef
-        }
+        eco_read_spef
         set offsets [sizing_offsets $registers]
     }
 

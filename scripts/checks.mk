@@ -70,6 +70,17 @@ keepout-cases:
 	status=0; $(PYTHON) $(CHECKS_ROOT)/scripts/keepout_shapes.py $(KEEPOUT_CASES)/bad.def --lef $(KEEPOUT_CASES)/tiny.lef \
 		|| status=$$?; test $$status -eq 1
 
+# flow/spef_merge.py, which the top's ECO uses to time its changed nets
+SPEF_MERGE_CASES = $(CHECKS_ROOT)/tests/cases/spef_merge
+spef-merge-cases:
+	mkdir -p build
+	$(PYTHON) $(CHECKS_ROOT)/flow/spef_merge.py $(SPEF_MERGE_CASES)/extracted.spef $(SPEF_MERGE_CASES)/estimate.spef \
+		$(SPEF_MERGE_CASES)/nets.txt build/spef_merge_case.spef
+	diff $(SPEF_MERGE_CASES)/expected.spef build/spef_merge_case.spef
+	status=0; $(PYTHON) $(CHECKS_ROOT)/flow/spef_merge.py $(SPEF_MERGE_CASES)/extracted.spef \
+		$(SPEF_MERGE_CASES)/estimate.spef $(SPEF_MERGE_CASES)/missing.txt build/spef_merge_bad.spef \
+		|| status=$$?; test $$status -eq 1
+
 keepout-check: keepout-cases
 	$(PYTHON) $(CHECKS_ROOT)/scripts/keepout_shapes.py $(TOP_ECO_RESULTS)/6_final.def --lef $(KEEPOUT_LEFS)
 

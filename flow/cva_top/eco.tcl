@@ -57,8 +57,97 @@ proc eco_extract {tag} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $spef
+    eco_spef_record
+    eco_read_spef
+}
+
+# Nets changed since the extraction get placement estimates (pass 4 on).
+# read_spef leaves every net that its file does not annotate without wire
+# parasitics, so that passes 1 to 3 timed the nets they had changed and
+# their wires removed with pin loads only: on run 032's routed top, the
+# weight input registers' branch read +57 ps from the mean at SS extracted,
+# and the same branch with its wires removed and read this way would have
+# been early (pass 1's leaves, estimated +19 ps, routed +93 ps). From pass 4
+# the extraction is read with OpenROAD's estimate of each changed net merged
+# in (flow/spef_merge.py). A net is changed when it had no wire at the
+# extraction, or its pins (instance, pin, place, orientation; not the
+# master, since a Vt swap keeps the wires) differ from then.
+set eco_estimate_changed [expr {$::env(ECO_PASS) >= 4}]
+set eco_flow_dir [file normalize [file join [file dirname [info script]] ..]]
+set eco_python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+proc eco_net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [list [$bterm getName]]
+    }
+    return [lsort $pins]
+}
+proc eco_spef_record {} {
+    set ::eco_spef_nets [dict create]
+    if {!$::eco_estimate_changed} {
+        return
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+            continue
+        }
+        dict set ::eco_spef_nets [$net getName] [eco_net_pins $net]
+    }
+}
+# nets whose parasitics in $::eco_spef are known to hold although they changed
+proc eco_spef_mark_fresh {names} {
+    if {!$::eco_estimate_changed} {
+        return
+    }
+    set block [ord::get_db_block]
+    foreach name $names {
+        dict set ::eco_spef_nets $name [eco_net_pins [$block findNet $name]]
+    }
+}
+proc eco_read_spef {} {
+    set files {}
     foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $spef
+        dict set files $corner $::eco_spef
+    }
+    if {$::eco_estimate_changed} {
+        set changed {}
+        foreach net [[ord::get_db_block] getNets] {
+            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}
+                || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+                continue
+            }
+            set name [$net getName]
+            if {![dict exists $::eco_spef_nets $name] || [dict get $::eco_spef_nets $name] ne [eco_net_pins $net]} {
+                lappend changed $name
+            }
+        }
+        if {[llength $changed]} {
+            set stem [file rootname $::eco_spef]
+            set list [open ${stem}_changed.txt w]
+            puts $list [join $changed \n]
+            close $list
+            estimate_parasitics -placement -spef_file ${stem}_estimate.spef
+            foreach corner $::env(CORNERS) {
+                set estimate ${stem}_estimate_$corner.spef
+                if {![file exists $estimate]} {
+                    eco_fail "no estimate $estimate"
+                }
+                if {[catch {exec $::eco_python [file join $::eco_flow_dir spef_merge.py] \
+                    $::eco_spef $estimate ${stem}_changed.txt ${stem}_merged_$corner.spef} message]} {
+                    eco_fail "spef_merge: $message"
+                }
+                puts "eco: $corner: $message"
+                dict set files $corner ${stem}_merged_$corner.spef
+            }
+            puts "eco: [llength $changed] changed nets timed on estimates"
+        }
+    }
+    dict for {corner file} $files {
+        read_spef -corner $corner $file
     }
 }
 
@@ -97,9 +186,7 @@ eco_extract before
 # misses from wgt_data unseen in run 026, so they are read again on the
 # extracted parasitics, as sign-off reads them.
 read_sdc $::env(TIMING_CONSTRAINTS)
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_before.spef
-}
+eco_read_spef
 eco_report before
 
 set before_cells [dict create]
@@ -143,9 +230,7 @@ if {$::env(ECO_PASS) >= 2} {
     # insert_buffer stops with EST-0104 right after read_spef: estimate, and
     # read the extracted values over the estimates again
     estimate_parasitics -placement
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $::eco_spef
-    }
+    eco_read_spef
     # register clock pins on a long branch net
     # The tree builder hung a few registers on an upper branch net, up to
     # 133 um from its driver (run 031: u_output/rounded_valid, 152.8 ps of
@@ -238,11 +323,19 @@ if {$::env(ECO_PASS) >= 2} {
     if {[llength $pass2_nets]} {
         port_clocks_refresh [lsort -unique $pass2_nets]
         read_sdc $::env(TIMING_CONSTRAINTS)
-        foreach corner $::env(CORNERS) {
-            read_spef -corner $corner $::eco_spef
-        }
+        eco_read_spef
         eco_report "pins buffered"
     }
+}
+
+# late port-register leaves on a branch buffer of their own
+# (flow/port_branches.tcl), timed on estimates of the changed nets
+if {$::env(ECO_PASS) >= 4} {
+    estimate_parasitics -placement
+    source [file join [file dirname [info script]] .. port_branches.tcl]
+    read_sdc $::env(TIMING_CONSTRAINTS)
+    eco_read_spef
+    eco_report "port branches"
 }
 
 # port registers' clocks by cell choice (flow/port_clock_sizing.tcl)
@@ -252,9 +345,7 @@ if {$::env(ECO_PASS) >= 2} {
 if {$::env(ECO_PASS) >= 3} {
     source [file join [file dirname [info script]] .. port_clock_sizing.tcl]
     estimate_parasitics -placement
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $::eco_spef
-    }
+    eco_read_spef
     read_sdc $::env(TIMING_CONSTRAINTS)
     eco_report "port clock sizing"
 }
@@ -393,9 +484,7 @@ puts "eco: $repeaters output repeaters"
 # (EST-0104), so the extracted parasitics are read again; the pins they name
 # are unchanged.
 estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::eco_spef
-}
+eco_read_spef
 
 # slew, capacitance and hold
 # Setup repair by repair_timing is left out, as above; hold repair keeps
@@ -470,6 +559,216 @@ proc eco_delay_relief {margin_ps hold_ps} {
     return $stepped
 }
 puts "eco: [eco_delay_relief $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)] delay cells one size smaller"
+
+# input nets over their slew limit (pass 4)
+# Repair leaves a net that a port drives alone, and hold repair put an HB4
+# on cfg_hwdata[18] 95 um from its port, whose routed wire (about 200 um,
+# mostly M3 and M6) gave it 329.9 ps at SS against 320 ps in run 032; moved
+# to its port in a trial, it read 339.3 ps. A port net whose load sees more
+# than ECO_PORT_SLEW ps at SS gets a BUFx12f at the port, which takes the
+# wire; repair then sees the net behind it.
+if {$::env(ECO_PASS) >= 4} {
+    # insert_buffer needs the estimator's state current (EST-0104)
+    estimate_parasitics -placement
+    eco_read_spef
+    set port_buffers 0
+    set micron [$block getDbUnitsPerMicron]
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set worst 0.0
+        set loads {}
+        foreach iterm [$net getITerms] {
+            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            set pin [get_pins -quiet $name]
+            if {![llength $pin]} {
+                eco_fail "no timing pin for $name"
+            }
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+            lappend loads [get_full_name $pin]
+        }
+        if {$worst <= $::env(ECO_PORT_SLEW) || ![llength $loads]} {
+            continue
+        }
+        set box [$bterm getBBox]
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [$net getName] -load_pins $loads \
+            -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] \
+                [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]] \
+            -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_buffer_net_$port_buffers
+        puts [format "eco: input %s, %.1f ps at a load, buffered at its port" [$bterm getName] $worst]
+        incr port_buffers
+    }
+    puts "eco: $port_buffers input ports buffered"
+    if {$port_buffers} {
+        estimate_parasitics -placement
+        eco_read_spef
+        repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+        eco_report "input ports buffered"
+    }
+}
+
+# hold and setup in one window (pass 4)
+# On a port path whose capture clock is far from the budget's reference, a
+# delay cell that buys hold at FF costs about 2.5 times as much setup at SS,
+# and repair_timing leaves such paths (RSZ-0064, run 032: 34 wgt_data paths,
+# -22.5 ps at FF, with setup +15 ps at SS). For each endpoint still under 0
+# ps of hold, every buffer and delay cell with one load on its worst hold
+# path steps through BUFx2 SLVT and LVT and HB1 to HB4, keeping the cell
+# whose worse of hold and of setup less ECO_SETUP_MARGIN, through that cell,
+# is largest; an endpoint still under 0 ps then gets a delay cell at its D
+# pin, sized the same way.
+# Endpoints launched from a tile are held to ECO_TILE_HOLD_MARGIN ps rather
+# than 0: the tile's timing views read the tile's port paths up to 21.0 ps
+# better than flat timing of both netlists (run 032, make tile-port-slack),
+# where u_share_adder/arrival_data[149] from u_tile_5 missed hold at FF by
+# 1.7 ps while the views gave it 6.6 ps.
+# {score hold setup} through a pin in ps: the score is the worse of hold less
+# its target and setup less ECO_SETUP_MARGIN
+proc eco_window_score {pin target} {
+    set hold 1e30
+    set setup 1e30
+    foreach path [find_timing_paths -path_delay min -through $pin -group_path_count 1] {
+        set hold [expr {min($hold, [get_property $path slack])}]
+    }
+    foreach path [find_timing_paths -path_delay max -through $pin -group_path_count 1] {
+        set setup [expr {min($setup, [get_property $path slack])}]
+    }
+    return [list [expr {min($hold - $target, $setup - $::env(ECO_SETUP_MARGIN))}] $hold $setup]
+}
+# A cell that meets both (score at least 0) stays. Otherwise, of the masters
+# that meet both, the one with the most setup, that is the least delay; when
+# none does, the best score. A master whose output slew at SS would exceed
+# 250 ps is not taken: in a trial, BUFx2 repeaters that repair had put on
+# long wires became HB1 cells, and the repair of their slew after this step
+# took 8.7 ps of hold back.
+proc eco_window_size {output target} {
+    set masters {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
+        HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $output]]]
+    set original [[$inst getMaster] getName]
+    set first [list $original {*}[eco_window_score [get_pins $output] $target]]
+    if {[lindex $first 1] >= 0} {
+        return [list $original {*}$first]
+    }
+    set trials [list $first]
+    foreach master $masters {
+        if {$master eq $original} {
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        if {[get_property [get_pins $output] slew_max] > 250} {
+            continue
+        }
+        lappend trials [list $master {*}[eco_window_score [get_pins $output] $target]]
+    }
+    set meeting {}
+    foreach trial $trials {
+        if {[lindex $trial 1] >= 0} {
+            lappend meeting $trial
+        }
+    }
+    if {[llength $meeting]} {
+        set best [lindex [lsort -real -decreasing -index 3 $meeting] 0]
+    } else {
+        set best [lindex [lsort -real -decreasing -index 1 $trials] 0]
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    return [list $original {*}$best]
+}
+# {endpoint {target cells}}: the endpoint's hold target in ps and the
+# single-load buffers and delay cells of its worst hold path
+proc eco_window_ends {paths target ends} {
+    foreach path $paths {
+        set end [get_property $path endpoint]
+        if {[get_property $end is_port] || [dict exists $ends [get_full_name $end]]} {
+            continue
+        }
+        set cells {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port] || [get_property $pin direction] ne "output"
+                || [get_property $pin is_hierarchical]} {
+                continue
+            }
+            set db_inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {[[$db_inst getMaster] isBlock]} {
+                continue
+            }
+            set loads [lsearch -all -inline [lmap iterm [[[$db_inst findITerm Y] getNet] getITerms] \
+                {$iterm isInputSignal}] 1]
+            if {[regexp {^(HB[1-4]xp67|BUFx2)_ASAP7_75t_S?L$} [[$db_inst getMaster] getName]] && [llength $loads] == 1} {
+                lappend cells [get_full_name $pin]
+            }
+        }
+        dict set ends [get_full_name $end] [list $target $cells]
+    }
+    return $ends
+}
+set window_ends {}
+if {$::env(ECO_PASS) >= 4} {
+    set window_ends [eco_window_ends [find_timing_paths -path_delay min -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $::env(ECO_TILE_HOLD_MARGIN) -from [get_cells u_tile_*]] \
+        $::env(ECO_TILE_HOLD_MARGIN) {}]
+    set window_ends [eco_window_ends [find_timing_paths -path_delay min -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max 0] 0 $window_ends]
+}
+if {[dict size $window_ends]} {
+    set window_cells 0
+    set micron [$block getDbUnitsPerMicron]
+    # the cells on each path first, by master alone
+    dict for {end entry} $window_ends {
+        lassign $entry target cells
+        foreach cell $cells {
+            lassign [eco_window_size $cell $target] original best score hold setup
+            if {$original ne $best} {
+                incr window_cells
+                puts [format "eco: window %s: %s %s to %s, hold %.1f ps, setup %.1f ps" \
+                    $end $cell $original $best $hold $setup]
+            }
+        }
+    }
+    # then a delay cell at each D pin still under its target
+    set fills {}
+    dict for {end entry} $window_ends {
+        if {[get_property [get_pins $end] slack_min] < [lindex $entry 0]} {
+            lappend fills $end
+        }
+    }
+    if {[llength $fills]} {
+        estimate_parasitics -placement
+        eco_read_spef
+    }
+    set window_fills 0
+    set fill_outputs {}
+    foreach end $fills {
+        set db_pin [sta::sta_to_db_pin [get_pins $end]]
+        lassign [[$db_pin getInst] getLocation] x y
+        insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [list $end] \
+            -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+            -buffer_name eco_window_fill_$window_fills -net_name eco_window_fill_net_$window_fills
+        # the new cell drives the endpoint, in whatever module holds it
+        set driver [get_pins -of_objects [get_nets -of_objects [get_pins $end]] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            eco_fail "no single driver of $end after its fill"
+        }
+        dict set fill_outputs $end [get_full_name $driver]
+        incr window_fills
+    }
+    if {$window_fills} {
+        estimate_parasitics -placement
+        eco_read_spef
+        dict for {end output} $fill_outputs {
+            lassign [eco_window_size $output [lindex [dict get $window_ends $end] 0]] \
+                original best score hold setup
+            puts [format "eco: window %s: fill %s (%s), hold %.1f ps, setup %.1f ps" $end $best $output $hold $setup]
+        }
+    }
+    estimate_parasitics -placement
+    eco_read_spef
+    eco_report "window, $window_cells cells resized, $window_fills filled"
+}
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 eco_report "repaired, estimated"
 if {[info exists ::env(ECO_PLAN_ONLY)]} {
