@@ -56,7 +56,7 @@ TOP_STAGES = $(call stage,1_1_yosys_canonicalize.rtlil,$(TOP_CONFIG) $(call leve
 
 .PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-abstract
 .PHONY: top-synth top-views top-floorplan top-gpl top-place top-cts
-.PHONY: top-grt top-route top-final top-eco1 top-eco2 top-eco3 top-eco top-signoff flat-timing tile-port-slack
+.PHONY: top-grt top-route top-final top-eco1 top-eco2 top-eco3 top-eco4 top-eco top-signoff flat-timing tile-port-slack
 .PHONY: floorplan-check floorplan-check-top floorplan-check-final
 
 # tile
@@ -159,14 +159,15 @@ top-final: top-views
 	$(call stamp,$(TOP_RESULTS),$(TOP_STAGES))
 
 # post-route ECO
-# flow/cva_top/eco.tcl repairs the routed top in four passes, each from the
+# flow/cva_top/eco.tcl repairs the routed top in five passes, each from the
 # routed top of the one before: pass 1 in the variant eco1 from the base
-# run's, pass 2 in eco2, pass 3 in eco3, pass 4 in eco. Pass 4's final
-# database, netlist and GDS are what sign-off and the checks read. Each pass is judged by the sums of its inputs
+# run's, pass 2 in eco2, pass 3 in eco3, pass 4 in eco4, pass 5 in eco. Pass
+# 5's final database, netlist and GDS are what sign-off and the checks read. Each pass is judged by the sums of its inputs
 # and settings, kept beside its result.
 TOP_ECO1_RESULTS = $(PROJECT_ROOT)/build/cva_top/results/asap7/cva_top/eco1
 TOP_ECO2_RESULTS = $(PROJECT_ROOT)/build/cva_top/results/asap7/cva_top/eco2
 TOP_ECO3_RESULTS = $(PROJECT_ROOT)/build/cva_top/results/asap7/cva_top/eco3
+TOP_ECO4_RESULTS = $(PROJECT_ROOT)/build/cva_top/results/asap7/cva_top/eco4
 TOP_ECO_RESULTS = $(PROJECT_ROOT)/build/cva_top/results/asap7/cva_top/eco
 TOP_ECO_SETTINGS = ECO_SETUP_MARGIN=15 ECO_PORT_SLEW=288 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_HOLD_MARGIN=10 \
 	ECO_CLOCK_SLEW=50 ECO_TILE_SLEW=180 ECO_CLOCK_RC_LAYER=M5 ECO_TILE_HOLD_MARGIN=25
@@ -192,7 +193,7 @@ sums=$$( (cd / && sha256sum $(3)/6_1_fill.odb $(3)/6_1_fill.sdc $(TOP_RESULTS)/6
 		RUN_SCRIPT=$(PROJECT_ROOT)/flow/cva_top/eco.tcl run; \
 	grep -q '^eco: done' $(PROJECT_ROOT)/build/cva_top/logs/asap7/cva_top/$(2)/6_0_eco.log \
 		|| { echo "top-eco pass $(1): the ECO did not finish"; exit 1; }; \
-	if [ $(1) = 4 ]; then $(top_flow) FLOW_VARIANT=$(2) do-6_report do-gds || exit 1; fi; \
+	if [ $(1) = 5 ]; then $(top_flow) FLOW_VARIANT=$(2) do-6_report do-gds || exit 1; fi; \
 	echo "$$sums" > $$results/$(4).inputs
 endef
 
@@ -205,8 +206,11 @@ top-eco2: top-eco1
 top-eco3: top-eco2
 	@$(call eco_pass,3,eco3,$(TOP_ECO2_RESULTS),6_1_fill.odb)
 
-top-eco: top-eco3
-	@$(call eco_pass,4,eco,$(TOP_ECO3_RESULTS),6_final.gds)
+top-eco4: top-eco3
+	@$(call eco_pass,4,eco4,$(TOP_ECO3_RESULTS),6_1_fill.odb)
+
+top-eco: top-eco4
+	@$(call eco_pass,5,eco,$(TOP_ECO4_RESULTS),6_final.gds)
 
 top-signoff: top-eco
 	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/cva_top.toml -j $(TOP_CORES) --out $(TOP_SIGNOFF)

@@ -17,9 +17,10 @@
 # with the clock wire's resistance and capacitance of layer
 # ECO_CLOCK_RC_LAYER, and the point with the smallest largest offset at SS
 # and FF of the port registers below the driver and the new buffer is kept,
-# if it beats the tree as it stands by branch_gain. (On run 032's routed top, the branch as routed estimated this
-# way read +64.9 ps at SS and +66.8 ps at FF with M5, +80 ps with M4 and
-# +34 ps with M6, against +56.7 and +61.7 ps extracted.)
+# if it beats the tree as it stands by branch_gain. (On run 032's routed
+# top, the latest weight input register with its branch as routed and
+# estimated this way read +64.9 ps at SS and +66.8 ps at FF with M5, +80 ps
+# at SS with M4 and +28 ps with M6, against +56.7 and +61.7 ps extracted.)
 source [file join [file dirname [info script]] port_registers.tcl]
 
 set branch_tolerance 25e-12

@@ -401,9 +401,57 @@ proc eco_vt_swap {margin_ps rounds} {
 set swapped [eco_vt_swap $::env(ECO_SETUP_MARGIN) 3]
 puts "eco: $swapped cells swapped to SLVT"
 
+# Where an input port's first cell goes: next to the port, or, from pass 5,
+# where the port's wire leaves the channel beside a macro that stands between
+# the port and the rows. The north tile row reaches to 2.16 um from the north
+# edge and has no rows above it, so a cell put beside a north port lands
+# below the tile, and its wire runs along the edge to the channel between two
+# tiles, down the channel and back under the tile (pass 4: cfg_hwdata[18]'s
+# BUFx12f placed at 179.2, 315.4 um below its port at 179.0, 377.4 um, about
+# 240 um of wire, 350.3 ps at its input against 320 ps). At the channel's
+# end below the macro the wire is about half as long. In database units.
+proc eco_port_site {bterm} {
+    set block [ord::get_db_block]
+    set box [$bterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$::env(ECO_PASS) < 5} {
+        return [list $px $py]
+    }
+    set die [$block getDieArea]
+    set micron [$block getDbUnitsPerMicron]
+    set reach [expr {80 * $micron}]
+    set gap $micron
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set m [$inst getBBox]
+        if {$py >= [$die yMax] - $reach && $px >= [$m xMin] && $px <= [$m xMax] && [$m yMax] >= $py - $reach} {
+            set y [expr {[$m yMin] - $gap}]
+        } elseif {$py <= [$die yMin] + $reach && $px >= [$m xMin] && $px <= [$m xMax] && [$m yMin] <= $py + $reach} {
+            set y [expr {[$m yMax] + $gap}]
+        } elseif {$px <= [$die xMin] + $reach && $py >= [$m yMin] && $py <= [$m yMax] && [$m xMin] <= $px + $reach} {
+            set x [expr {[$m xMax] + $gap}]
+            set y [expr {$py - [$m yMin] < [$m yMax] - $py ? [$m yMin] - $gap : [$m yMax] + $gap}]
+            return [list $x $y]
+        } elseif {$px >= [$die xMax] - $reach && $py >= [$m yMin] && $py <= [$m yMax] && [$m xMax] >= $px - $reach} {
+            set x [expr {[$m xMin] - $gap}]
+            set y [expr {$py - [$m yMin] < [$m yMax] - $py ? [$m yMin] - $gap : [$m yMax] + $gap}]
+            return [list $x $y]
+        } else {
+            continue
+        }
+        set x [expr {$px - [$m xMin] < [$m xMax] - $px ? [$m xMin] - $gap : [$m xMax] + $gap}]
+        return [list $x $y]
+    }
+    return [list $px $py]
+}
+
 # input buffers
 # An input buffer whose pin sees more than ECO_PORT_SLEW ps from the wire to
-# its port moves next to the port; detailed placement puts it on a row.
+# its port moves next to the port (eco_port_site); detailed placement puts it
+# on a row.
 set port_moves 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -418,10 +466,13 @@ foreach bterm [$block getBTerms] {
         if {$slew <= $::env(ECO_PORT_SLEW) || ![string match BUF* [[$inst getMaster] getName]]} {
             continue
         }
-        $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        lassign [eco_port_site $bterm] site_x site_y
+        $inst setLocation $site_x $site_y
         $inst setPlacementStatus PLACED
         incr port_moves
-        puts [format "eco: %s moves to port %s, %.1f ps at its input" [$inst getName] [$bterm getName] $slew]
+        puts [format "eco: %s moves to %.1f, %.1f um for port %s, %.1f ps at its input" [$inst getName] \
+            [expr {double($site_x) / [$block getDbUnitsPerMicron]}] \
+            [expr {double($site_y) / [$block getDbUnitsPerMicron]}] [$bterm getName] $slew]
     }
 }
 puts "eco: $port_moves input buffers moved"
@@ -592,10 +643,9 @@ if {$::env(ECO_PASS) >= 4} {
         if {$worst <= $::env(ECO_PORT_SLEW) || ![llength $loads]} {
             continue
         }
-        set box [$bterm getBBox]
+        lassign [eco_port_site $bterm] site_x site_y
         insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [$net getName] -load_pins $loads \
-            -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] \
-                [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]] \
+            -location [list [expr {double($site_x) / $micron}] [expr {double($site_y) / $micron}]] \
             -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_buffer_net_$port_buffers
         puts [format "eco: input %s, %.1f ps at a load, buffered at its port" [$bterm getName] $worst]
         incr port_buffers
