@@ -104,6 +104,9 @@ proc branch_report {label offsets} {
 }
 
 proc branch_driver {net} {
+    if {$net eq "NULL"} {
+        return ""
+    }
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             return [$iterm getInst]
@@ -126,8 +129,15 @@ dict for {name offset} $slow_offsets {
     if {$offset <= $branch_tolerance} {
         continue
     }
-    set net [[[$block findInst $name] findITerm CLK] getNet]
-    set leaf [branch_driver $net]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} {
+        continue
+    }
+    set leaf [branch_driver [$clock_pin getNet]]
     if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
         continue
     }
@@ -149,7 +159,11 @@ dict for {driver_name leaves} $late_leaves {
     foreach leaf_name [dict keys $leaves] {
         set leaf [$block findInst $leaf_name]
         set usable 1
-        foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        set leaf_net [[$leaf findITerm Y] getNet]
+        if {$leaf_net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$leaf_net getITerms] {
             if {[$iterm isOutputSignal]} {
                 continue
             }
@@ -186,9 +200,13 @@ dict for {driver_name leaves} $late_leaves {
     if {$master eq "NULL"} {
         eco_fail "port branches: no master $master_name"
     }
-    set name port_branch_$branches
+    # names carry the pass, since an earlier pass's branch keeps its own
+    set name port_branch_$::env(ECO_PASS)_$branches
     set inst [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block port_branch_net_$branches]
+    set net [odb::dbNet_create $block port_branch_net_$::env(ECO_PASS)_$branches]
+    if {$inst eq "NULL" || $net eq "NULL"} {
+        eco_fail "port branches: cannot create $name or its net"
+    }
     $net setSigType CLOCK
     [$inst findITerm A] connect $input_net
     [$inst findITerm Y] connect $net
