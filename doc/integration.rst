@@ -13,12 +13,13 @@ Figures name the run that made them (``runs/runs.csv`` and the run records).
 The hand-off views described here were last built from the top after its
 post-route ECO of run 026, which contains the tile of run 023. Both levels
 have since been built again: the tile last in run 030 and the top on it in
-run 031, with the new supply grid, and the top's ECO again in run 032. The
-macro is not signed off. The top's sign-off on run 032 leaves hold at FF,
-port skew and one pin's signal slew open as ``signoff/pending`` lists them;
-setup, clock slew and IR drop pass. Where this document gives run 026's or
-run 029's figures, ``make handoff`` on the current databases gives run
-032's; this document was not brought up to those figures.
+run 031, with the new supply grid, and the top's ECO again in runs 032 and
+033. Both levels read SIGNOFF PASS (tile run 030, top run 033), but the
+macro is not signed off as a whole: the top's cell count and utilization
+miss the project's own checks as ``signoff/pending`` lists them, and no
+release was made. Where this document gives run 026's or run 029's figures,
+``make handoff`` builds from run 033's databases (not run on them yet); this document
+was not brought up to those figures.
 
 
 Instances and orientation

@@ -1010,17 +1010,37 @@ takes its clock from higher up the tree lengthens the wire above it. The
 port registers must lie within 44 ps of the mean (5% of the period) at every
 corner, and the tree is balanced on estimated wires whose latencies differ
 from the extracted ones by 15 to 22 ps (one sigma) and up to 61 ps, by group
-rather than at random (run 032). The post-route ECO runs in three passes,
+rather than at random (run 032). The post-route ECO runs in five passes,
 each on the routed and extracted top of the one before. Pass 1 moves the
 leaves of port registers more than 20 ps from the mean at SS on the
 extracted tree: an early leaf gets a buffer at its input and a late one
-takes its clock from the net above its driver, for up to three rounds; the
-changed nets are judged on estimates. Pass 2 repairs the data paths against
-those clocks once they are routed. Pass 3 moves the port registers' clocks
-again with edits whose parasitics are known: a clock buffer whose single
-load is another clock buffer is removed with its two nets' extracted
-networks joined where it stood, and clock buffers above late or early port
-registers step between LVT and SLVT.
+takes its clock from the net above its driver, for up to three rounds.
+Pass 2 repairs the data paths against those clocks once they are routed.
+Pass 3 moves the port registers' clocks again with edits whose parasitics
+are known: a clock buffer whose single load is another clock buffer is
+removed with its two nets' extracted networks joined where it stood, and
+clock buffers above late or early port registers step between LVT and
+SLVT. Passes 1 to 3 timed the nets they had changed with their pin loads
+only, because reading the extraction leaves every net that it does not
+annotate without wire parasitics (run 033). From pass 4 each changed net is
+timed on its placement estimate merged into the extraction, with the clock
+nets' wires estimated at the resistance and capacitance of M5, which came
+closest to the extraction of the weight input registers' branch (+64.9 ps
+estimated against +56.7 ps extracted at SS; +80 ps with M4, +28 ps with M6,
++198 ps with the kit's default clock wire). Pass 4 gives the leaves of late
+port registers a branch buffer of their own, fed from their driver's input
+net and placed on the line towards that net's driver where the port
+registers below both come closest to the mean; it buffers input ports whose
+net exceeds 288 ps of slew at a load; and it sizes the buffers and delay
+cells of each path still short of hold, and a delay cell at its D pin, for
+the least delay that meets hold with 15 ps of setup to spare. Paths
+launched from a tile are held to 25 ps of hold there, since the tile's
+views read its port paths up to 21 ps better than flat timing. Pass 5 does
+the same on pass 4's routed top, and puts the first cell of an input port
+that a macro separates from the rows (the north edge's ports above the north
+tile row) where the port's wire leaves the channel beside that macro, not
+below the macro, where legalization had left it 240 um of wire from its
+port.
 
 Planned size
 ------------
