@@ -260,6 +260,24 @@ tile ports setup +57.4 ps at SS (+67.8 ps on the mirrored row) and hold
 +19.0 ps at FF; shift mode reads the same hold. Run 032 read -22.9 ps of
 hold at FF on the wgt_data paths and -1.7 ps at the mirrored tiles' ``ps``
 outputs. On pass 4's layout it read +12.1 ps and +3.7 ps.
+``make tile-port-slack``, worst slack through each port group, views /
+flat in ps, func mode (read from its TSV files):
+
+=========  ================  ================  ================  ================
+group      SS setup R0       SS setup MX       FF hold R0        FF hold MX
+=========  ================  ================  ================  ================
+bc         32.1 / 57.4       66.4 / 82.7       71.0 / 75.1       82.6 / 90.8
+wt_data    372.2 / 414.0     385.0 / 410.7     171.2 / 160.4     137.9 / 141.6
+rst        216.7 / 242.8     61.0 / 80.6       42.2 / 49.7       204.3 / 209.2
+ps         369.3 / 356.9     217.1 / 221.9     29.4 / 33.7       25.6 / 19.0
+scan_in    179.4 / 216.6     59.8 / 67.8       35.8 / 35.0       146.9 / 149.6
+scan_out   406.3 / 388.7     136.9 / 116.7     68.6 / 80.6       205.8 / 225.5
+=========  ================  ================  ================  ================
+
+The views read at most 20.2 ps better than flat (the scan outputs' setup at
+SS on the mirrored row), within the 25 ps that pass 4 held tile-launched
+paths to; the mirrored tiles' ``ps`` outputs now have 19.0 ps of hold at FF
+flat (run 032: -1.7 ps).
 
 The project's checks on pass 5's layout: scan shift (every chain of both
 levels), SLVT share, keep-out and clock branches pass; the cell count fails
