@@ -110,8 +110,8 @@ folder: run 031's base and ECO pass 1 and run 032's passes 2 and 3 in
 earlier sessions, run 033's passes 4 and 5 in this one, with the input
 stamps of the earlier passes written by hand (recorded in the run's file).
 CI passed on a clean clone of commit 635f225 (16 steps, 22.6 minutes, empty
-HOME), the last change to anything but this README's figures and this
-sentence.
+HOME), the last change to anything but this README and the run 033
+record's table of tile port slack.
 
 Known weaknesses are listed in `doc/verification.rst` (mutant survivors that
 no port shows, checks that rest on one workload).
