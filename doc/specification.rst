@@ -1055,6 +1055,19 @@ The clock trees, hold repair and timing repair may add up to 10% at each
 level, and ``make cell-count-final`` measures the final levels against the
 plan. Hold buffers beyond that are a defect of the tree or the chains.
 
+The top's plan does not hold (run 034). Its trial placements (runs 012
+and 017) were made with tile views that set no slew limit at the tile
+pins; with the final views the placement's repair inserts 9,871 buffers,
+5,990 of them on the broadcast's 1,024 bits, which reach four tiles each
+across about 250 um of the die. Repair at the library's slew limits, with
+no margin, still inserts 7,789, so that the placed top with its clock tree
+alone comes to about 33,800 cells against the 33,550 that the plan and its
+10% allow. The final top has 41,931 cells (5,085 of them hold buffers) and
+5,760.5 um2 of standard cells, where 47% utilization allows 5,106.5 um2.
+Both stay open until a run from placement cuts the hold and later repair
+of the tree and the global route and the plan counts the broadcast's
+repeaters.
+
 RTL freeze
 ----------
 
