@@ -60,9 +60,11 @@ include scripts/checks.mk
 include flow/backend.mk
 include flow/handoff.mk
 
-# layout pictures in runs/, drawn from the final GDS of each level (M3 to M9)
+# layout pictures in runs/, drawn from the final GDS of each level (M3 to M9),
+# and a small one of the top on M3, M4 and the cell outlines
 PICTURE_LAYERS = 30/0,40/0,50/0,60/0,70/0,80/0,90/0
 .PHONY: pictures
 pictures:
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(TOP_ECO_RESULTS)/6_final.gds runs/top-routed.png 1400 1062 --layers $(PICTURE_LAYERS)
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(TILE_RESULTS)/6_final.gds runs/tile-routed.png 1400 700 --layers $(PICTURE_LAYERS)
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(TOP_ECO_RESULTS)/6_final.gds runs/top-small.png 560 425 --layers 30/0,40/0,100/0

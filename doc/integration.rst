@@ -10,16 +10,28 @@ state. Port timing, the register map and the stream formats are specified in
 the Shebelle-CVA interface document.
 
 Figures name the run that made them (``runs/runs.csv`` and the run records).
-The hand-off views described here were last built from the top after its
-post-route ECO of run 026, which contains the tile of run 023. Both levels
-have since been built again: the tile last in run 030 and the top on it in
-run 031, with the new supply grid, and the top's ECO again in runs 032 and
-033. Both levels read SIGNOFF PASS (tile run 030, top run 033), but the
-macro is not signed off as a whole: the top's cell count and utilization
-miss the project's own checks as ``signoff/pending`` lists them, and no
-release was made. Where this document gives run 026's or run 029's figures,
-``make handoff`` builds from run 033's databases (not run on them yet); this document
-was not brought up to those figures.
+The layouts are final: the tile of run 030 and the top of run 033, built on
+that tile. Run 035 is the release run, ``make signoff`` from a clean checkout
+of commit f1d6559. It built nothing again, because every flow stage was
+reused by its input sums, and ran both levels' whole sign-off runs and the
+project's own checks on the final layouts. The hand-off views described here
+were built by ``make handoff`` from the same databases in a clean checkout of
+f1d6559, and ``make handoff-check-cases`` was run after it. An earlier build
+from commit 9652b29, whose flow, scripts and constraints are those of
+f1d6559, gave the same files but for the time in the SPEF headers.
+
+Both levels read SIGNOFF PASS in run 035, the tile with 28 checks passing and
+the top with 30, and again with ``signoff run --release``. Of the 15 steps of ``make signoff``, 13 passed and two of
+the project's own checks failed, both on the top and both listed in
+``signoff/pending``. The top has 41,931 standard cells, 37.5% over its
+planned 30,500 against the 10% allowed (``make cell-count-final``), and its
+cells fill 47.4% of its core against 46% plus one point (``make
+floorplan-check-final``). Run 034 traced both to the placement's repair
+buffers on the broadcast and to the hold buffers. None of its three attempts
+brought either figure within its bar, and the planned cell count does not
+hold for this netlist and floorplan. Utilization would need a new run from
+placement, which was not made, so the macro is handed off with both checks
+open.
 
 
 Instances and orientation
@@ -27,9 +39,9 @@ Instances and orientation
 
 Both instances use the same views. Each may be placed in R0, MX, MY or R180,
 and in no orientation rotated by 90 degrees. This was checked on the abstract
-of run 026 written by ``make handoff``, on ``flow/cva_top/pins.tcl`` and
-``flow/cva_top/pdn.tcl``, on the cell orientations in the final DEF and on the
-kit's technology LEF:
+that ``make handoff`` wrote in run 035, on ``flow/cva_top/pins.tcl`` and
+``flow/cva_top/pdn.tcl``, on the cell orientations in the final DEF of each
+level (tile run 030, top run 033) and on the kit's technology LEF:
 
 - The signal pins on the west and east edges are on M4 and M6, which are
   horizontal in the kit, and those on the north and south edges are on M7,
@@ -43,9 +55,11 @@ kit's technology LEF:
 - The abstract has no SYMMETRY statement, so the orientation of each instance
   must be set explicitly in the SoC floorplan.
 - MX leaves every M9 strap where it is in R0, because the straps run the full
-  height symmetrically (y from 2.151 to 375.309 um). MY and R180 mirror them
-  about the vertical centre line, so the SoC's feed must follow the straps of
-  each instance as placed.
+  height symmetrically (y from 2.151 to 375.309 um). There are 31 straps of
+  each net, 1.6 um wide at a pitch of 16 um, VSS from x = 5.36 um and VDD
+  from x = 13.36 um (left edges in R0). MY and R180 mirror them about the
+  vertical centre line, where they do not fall on the R0 positions, so the
+  SoC's feed must follow the straps of each instance as placed.
 
 The 355 ps stream budgets assume the cost-volume builder next to the west
 edge and the disparity regression next to the east edge. In MY and R180 the
@@ -97,7 +111,7 @@ drive 4 fF. A budget is the delay allowed outside the macro, relative to the
 clock of the port, with a minimum of 0, so the macro meets hold at its pins
 with no delay outside. In shift mode every port has 20% of the 10 ns period
 (2 ns). The positions are the pin centres along the edge, measured from the
-south-west corner in R0, in the abstract of run 026. Pins on M4 and M6
+south-west corner in R0, in the abstract of run 035. Pins on M4 and M6
 alternate along the edge.
 
 .. list-table::
@@ -154,8 +168,11 @@ alternate along the edge.
      - clk, hclk for chain 39
      - 177.8 ps, 500 ps on chain 39
 
-The budgets count from the mean clock arrival at the macro's registers, not
-from its clock pins. Sign-off of run 026 measured these arrivals:
+The budgets count from the clock arrival at the macro's registers, not from
+its clock pins. The integration SDC of each corner counts from one reference
+register near the mean arrival, at its late arrival for max delays and its
+early arrival for min delays, and holds these times. The hand-off of run 035
+measured them (late / early, the registers are named in ``NOTES.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -166,22 +183,27 @@ from its clock pins. Sign-off of run 026 measured these arrivals:
      - TT
      - FF
    * - clk
-     - 620.9 ps
-     - 487.2 ps
-     - 413.7 ps
+     - 691.5 / 600.1 ps
+     - 544.6 / 473.3 ps
+     - 462.7 / 401.7 ps
    * - hclk
-     - 265.1 ps
-     - 202.6 ps
-     - 168.7 ps
+     - 273.6 / 233.0 ps
+     - 217.3 / 184.5 ps
+     - 185.4 / 157.9 ps
 
-The integration SDC of each corner counts instead from one reference register
-near the mean, whose arrival it holds. In run 026 the weight input registers,
-behind the loader's clock gate, are clocked up to 81 ps at SS after the port
-registers' mean, and their paths from wgt_data are 30 of the 50 hold misses
-at FF (worst -7.3 ps). The RTL now clocks them ungated (review row R18). In run
-029 they hang on the free tree's latest leaves instead, 97 ps at SS after
-the mean, and their paths from wgt_data are the worst of 46 hold misses at FF
-(-26.1 ps).
+The reference register is chosen at each corner alone, so it need not be
+the one that sign-off counts from. The top's sign-off of run 035 reads the
+mean arrival of clk at 663.1, 519.3 and 439.1 ps at SS, TT and FF, and of
+hclk at 286.2, 220.7 and 185.2 ps.
+
+Sign-off holds every port register of clk within 44.4 ps of the mean
+arrival (port skew). The weight input registers, which had hung on the
+latest leaves of the tree, were given a clock branch of their own in run 033
+(ECO pass 4). The port skew of clk is now 34.0, 37.5 and 41.6 ps at SS, TT
+and FF, the latest register being ``u_output/read_pointer[3]`` at every
+corner, and no port register is over. The thinnest hold is +3.3 ps at FF,
+from wgt_data[6] into ``u_loader/input_data[6]``. Run 035's top sign-off
+reads the same figures as run 033.
 
 
 Clocks and resets
@@ -211,7 +233,7 @@ clk and hclk are asynchronous and may come from unrelated sources. Only
 configuration, status and reset state cross between them, through two-flop
 synchronizers and the request and acknowledge handshake of ``cva_cdc``. The
 sign-off check ``crossings`` finds 287 crossings, rst_n included, each with
-its scheme (run 026). The macro bounds the crossing paths inside itself, and
+its scheme (run 035). The macro bounds the crossing paths inside itself, and
 the SoC needs no timing relation between the two clocks. The reset stretch
 below covers the handshake round trip with 20 clk cycles to spare at the
 specification's periods. Three hclk periods are part of that round trip, so
@@ -284,8 +306,9 @@ The testbench asserts the first and the last of these rules, and nothing
 checks the second.
 
 Every flop is a scan flop. The chains below were traced on the final
-netlists of run 026 by ``make scan-shift-final``, which shifted a pattern
-through each of them without a mismatch.
+netlists of the tile (run 030) and the top (run 033) by ``make
+scan-shift-final`` in run 035, which shifted a pattern through each of them
+without a mismatch.
 
 .. list-table::
    :header-rows: 1
@@ -326,28 +349,30 @@ Power
 
 The macro has one supply, VDD and VSS, for its cells, SRAMs and tiles. The
 supply pins are the M9 straps, which are the only connection to the SoC. M9
-holds nothing else, and M8 carries no signals.
+holds nothing else, and M8 carries no signals. The top's grid is built by
+``flow/cva_top/pdn.tcl``, and its straps above M6 are derived in the
+specification (Power):
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 50 40
+   :widths: 10 90
 
    * - Layer
-     - Run 026, as handed off
-     - Run 029 and the flow as now built
+     - Straps of each net
+   * - M5
+     - 0.12 um every 5.4 um, joined to the SRAMs' M4 pins
+   * - M6
+     - 0.288 um every 5.4 um
    * - M7
-     - 0.544 um every 10.8 um a net
-     - 0.544 um every 5.4 um a net
+     - 0.544 um every 5.4 um, joined to the tiles' M6 pins
    * - M8
-     - 1.6 um every 32 um a net
-     - 1.6 um every 10.8 um a net
+     - 1.6 um every 10.8 um
    * - M9
-     - 1.6 um every 32 um a net, 16 VSS straps from x = 9.36 um and 15 VDD
-       straps from x = 25.36 um (left edges)
-     - 1.6 um every 16 um a net
+     - 1.6 um every 16 um, 31 VSS straps from x = 5.36 um and 31 VDD straps
+       from x = 13.36 um (left edges)
 
 Sign-off's IR analysis holds every M9 strap of a net at the ideal supply over
-its whole length (VDD over its 15 straps and VSS over its 16 in run 026). No
+its whole length (VDD and VSS over their 31 straps each in run 035). No
 other feed points and no bump pitch were assumed. The macro's budget
 therefore starts at the straps, and any drop along them or above them, in the
 SoC grid, its vias and bumps, falls in the SoC's budget. Each instance is
@@ -366,47 +391,31 @@ add.
      - Limit
      - Load
    * - tile
-     - 023
-     - 0.234%
-     - 0.224%
-     - 0.5%
-     - the tile's own power
-   * - tile
-     - 027
-     - 0.184%
-     - 0.188%
+     - 035
+     - 0.152%
+     - 0.150%
      - 0.5%
      - the tile's own power
    * - top
-     - 026
-     - 4.05%
-     - 3.74%
+     - 035
+     - 1.125%
+     - 1.104%
      - 1.5%
      - each tile at one node of its M6 pins
    * - top
-     - 026, ``make ir-spread``
-     - 3.17%
-     - 2.37%
-     - 1.5%
-     - each tile spread over its M6 pins
-   * - top
-     - 029
-     - 1.21%
-     - 1.19%
-     - 1.5%
-     - each tile at one node of its M6 pins
-   * - top
-     - 029, ``make ir-spread``
-     - 0.67%
-     - 0.71%
+     - 035, ``make ir-spread``
+     - 0.777%
+     - 0.739%
      - 1.5%
      - each tile spread over its M6 pins
 
-The macro as handed off from run 026 misses its drop budget; the grid of run
-029 meets it. Sign-off fed run 029's top over its 31 M9 straps of each net.
+The first grid, which the hand-off of run 026 carried (M7 every 10.8 um, M8
+and M9 every 32 um), dropped 4.05% on VDD at the top. The present grid
+replaced it in run 029.
 
 Power is computed by sign-off at TT only, on the sustained workload in func
-mode with clk at 888.89 ps and hclk at 2.5 ns, without glitch power.
+mode with clk at 888.89 ps and hclk at 2.5 ns, without glitch power. SS and
+FF have no figure.
 
 .. list-table::
    :header-rows: 1
@@ -416,8 +425,8 @@ mode with clk at 888.89 ps and hclk at 2.5 ns, without glitch power.
      - Macro
      - Tile
    * - TT
-     - 310.3 mW (run 029), 323.4 mW (run 026)
-     - 20.0 mW (run 027), 21.6 mW (run 023)
+     - 303.3 mW (run 035)
+     - 18.53 mW (run 035)
    * - SS
      - no figure
      - no figure
@@ -425,9 +434,10 @@ mode with clk at 888.89 ps and hclk at 2.5 ns, without glitch power.
      - no figure
      - no figure
 
-The 323.4 mW count each tile at the 21.59 mW of run 023, the tile in the
-layout, and are split into 172.8 mW in the tiles, 117.0 mW in the SRAMs and
-33.7 mW in the top's cells. The SRAM share is the 59.0 mW of their Liberty
+The 303.3 mW count each tile at the 18.53 mW of the tile's own sign-off run,
+whose layout is the one in the macro, and are split into 148.2 mW in the
+tiles, 117.1 mW in the SRAMs and 38.1 mW in the top's cells (``make
+throughput-power``, run 035). The SRAM share is the 59.1 mW of their Liberty
 plus the specification's 58 mW for the IR analysis (3 mW a 256x128 macro,
 4 mW a 64x256 macro), which sign-off adds on top. It is an estimate.
 
@@ -440,7 +450,7 @@ sensor and process monitor, one set for each instance. In the macro's frame
 it spans (213.95, 197.60) to (233.95, 217.60) um, centred at (223.95, 207.60)
 um, 45% of the width from the west edge and 55% of the height from the south
 edge. Its position in each orientation is in the orientation table. It holds
-no cells and no shapes on M1 to M4 (``make keepout-check``, run 026), and the
+no cells and no shapes on M1 to M4 (``make keepout-check``, run 035), and the
 macro's M1 and M2 rails stop at its edge. M5 to M9 above it may carry the
 macro's signals and power mesh.
 
@@ -458,14 +468,9 @@ Estimates
 Timing that involves an SRAM rests on the SRAMs' typical-only Liberty (218 ps
 from clock to output, 50 ps of setup and hold at every corner, derated by
 10%) and is an estimate at every corner. The top's sign-off times the tiles
-through their Liberty views. Up to run 029 these read optimistic at the tile
-ports by up to 67 ps against flat timing of both netlists (run 028), because
-they were written at zero input slew without max_transition, without the
-tile's OCV, and with the slowest clock-to-output arc used for hold too.
-
-From tile run 030 the views are written as follows (``flow/abstract.tcl``
-and ``flow/merge_view.py``), and the macro's hand-off views the same way
-(``scripts/handoff_liberty.tcl``):
+through their Liberty views, written from the tile of run 030 as follows
+(``flow/abstract.tcl`` and ``flow/merge_view.py``). The macro's hand-off
+views are written the same way (``scripts/handoff_liberty.tcl``).
 
 - Every input check is timed again with the SDC's 5% derates, setup at the
   slew that the view allows on the data inputs as max_transition (200 ps
@@ -477,15 +482,57 @@ and ``flow/merge_view.py``), and the macro's hand-off views the same way
   view and hold with the fast one.
 - The clock pin is timed at 40 ps of slew.
 
-On the routed top of run 029, the tile views written this way read the
-mirrored tiles' broadcast inputs at +15.3 ps of setup at SS against +46.5 ps
-before and -78.4 ps flat. The rest of that gap is the slew of up to 1,247 ps
-that this top delivered at those pins, which the new max_transition of
-200 ps makes the top repair. The tile's outputs read -7.5 ps of hold at FF
-against -3.4 ps before and -16.8 ps flat. The macro's hand-off views read
-the paths from its inputs 2.9 to 5.5 ps pessimistic for hold at FF against
-flat timing (6 to 29 ps optimistic before) and the hold to cfg_hrdata 11 ps
-optimistic (146 ps before).
+``make tile-port-slack`` in run 035 reads the worst slack through each port
+group of the eight tile copies in func mode, once with the tile's views and
+once with both netlists flat (views / flat, in ps, R0 the south row and MX
+the mirrored north row):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Group
+     - Setup at SS, R0
+     - Setup at SS, MX
+     - Hold at FF, R0
+     - Hold at FF, MX
+   * - bc
+     - 32.1 / 57.4
+     - 66.4 / 82.7
+     - 71.0 / 75.1
+     - 82.6 / 90.8
+   * - wt_data
+     - 372.2 / 414.0
+     - 385.0 / 410.7
+     - 171.2 / 160.4
+     - 137.9 / 141.6
+   * - rst
+     - 216.7 / 242.8
+     - 61.0 / 80.6
+     - 42.2 / 49.7
+     - 204.3 / 209.2
+   * - ps
+     - 369.3 / 356.9
+     - 217.1 / 221.9
+     - 29.4 / 33.7
+     - 25.6 / 19.0
+   * - scan_in
+     - 179.4 / 216.6
+     - 59.8 / 67.8
+     - 35.8 / 35.0
+     - 146.9 / 149.6
+   * - scan_out
+     - 406.3 / 388.7
+     - 136.9 / 116.7
+     - 68.6 / 80.6
+     - 205.8 / 225.5
+
+The views read better than flat in 6 of the 24 entries, by at most 20.2 ps
+(the scan outputs' setup at SS on the mirrored row), and every group passes
+flat. ``make flat-timing`` in run 035 passes in both modes. In func mode it
+reads setup +10.4 ps at SS and hold +0.6 ps at FF, and at the tile ports
+setup +57.4 ps at SS (+67.8 ps on the mirrored row) and hold +19.0 ps at FF.
+Shift mode reads the same hold.
 
 .. list-table::
    :header-rows: 1
@@ -494,29 +541,39 @@ optimistic (146 ps before).
    * - Figure
      - Run
      - Rests on
-   * - Sign-off setup -11.6 ps at SS, hold -7.3 ps at FF
-     - 026
+   * - Sign-off setup +10.1 ps at SS, hold +3.3 ps at FF (wgt_data[6])
+     - 035
      - tile views and SRAM model
-   * - Flat setup -37.8 ps at SS (``scan_out[28]`` from u_tile_7), hold -1.3
-       ps at FF (u_tile_2 ``ps_data[15]``)
-     - 026, 028
-     - SRAM model. Flat timing also budgets the top's ports from a tile
-       register, clocked 24.7 ps earlier at SS than sign-off's reference.
-   * - Power 323.4 mW and the IR drop
-     - 026
+   * - Flat setup +10.4 ps at SS and hold +0.6 ps at FF in func mode
+       (``make flat-timing``), the same hold in shift mode
+     - 035
+     - SRAM model
+   * - Power 303.3 mW and the IR drop
+     - 035
      - SRAM power from Liberty plus the specification's figure, tile power
-       of run 023
+       of the tile's own sign-off run
    * - Hand-off timing views of the macro
-     - 026
+     - 035, layouts of runs 030 and 033
      - ``write_timing_model`` as for the tile, and the SRAM model
 
-The macro's own views in the hand-off are written the same way and share
-these limits. ``make handoff-compare`` reads their port paths against flat
-timing of both netlists. On the views built from run 026 at SS they read from
-15.6 ps pessimistic to 54.5 ps optimistic for setup and 17.0 to 250.6 ps
-optimistic for hold, the largest on ``cfg_hrdata``, whose paths differ much
-in length. Hold at SoC registers that capture ``cfg_hrdata`` must be checked
-with the netlist.
+The macro's own views share these limits. ``make handoff-compare`` reads
+their port paths against flat timing of both netlists, each with the
+integration SDC of its corner (``compare.txt``, run 035). For setup, read
+with the slow view at SS, the views are 4.2 to 40.5 ps pessimistic, the most
+on vin_data. For hold, read with the fast view at FF, the paths from the
+inputs are 3.3 to 4.0 ps pessimistic and those to the outputs 8.5 to 12.1 ps
+optimistic, the most on ``cfg_hrdata``. Read with the other views, the
+outputs come out optimistic by the spread between their latest and earliest
+paths, up to 278.9 ps for hold at SS and 213.4 ps for setup at FF on
+``cfg_hrdata``, whose paths differ much in length. Hold at SoC registers that
+capture ``cfg_hrdata`` must be checked with the netlist.
+
+With the integration SDC of FF, hold from wgt_data reads -8.1 ps with the
+fast view and -4.1 ps flat (``wgt_data[6]`` into ``u_loader/input_data[6]``),
+where the macro's sign-off reads +3.3 ps. The integration SDC counts the
+port from a reference register chosen at FF alone, so its margins differ
+from sign-off's. An SoC run with the fast view and this SDC will report the
+path as a hold violation.
 
 The clock arc of the kit's clock gate carries a when condition under which,
 in shift mode, only the falling clock reaches the registers behind a gate.
@@ -532,11 +589,33 @@ Hand-off views
 databases of both levels and the tile's views. It then reads each view back
 (``handoff-check``), compares the port paths of the timing views with flat
 timing (``handoff-compare``) and writes ``MANIFEST.txt`` with the size and
-sha256 of every file, stopping at the first step that fails. ``make
-handoff-check-cases`` shows that each read-back fails on a damaged copy. The
-targets are in ``flow/handoff.mk``. The views built from run 026's top and
-run 023's tile pass every read-back (GDS, LEF and both modes at each
-corner).
+sha256 of every file, stopping at the first step that fails. The targets
+are in ``flow/handoff.mk``.
+
+The views of run 035 were built from the tile of run 030 and the top of run
+033 and pass every read-back (``build/handoff_work/check_*.log``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Read-back
+     - Result
+   * - GDS
+     - PASS. 8 instances of ``cva_tile`` holding the tile's final layout, 14
+       fakeram_256x128 and 4 fakeram7_64x256 as empty cells, shapes on all 33
+       expected layers
+   * - LEF
+     - PASS. 506 signal pins, the netlist's ports, on M7 north and south and
+       on M4 and M6 west and east, 31 shapes each of VDD and VSS on M9,
+       keep-out open on M1 to M4
+   * - Timing views, func and shift at SS, TT and FF
+     - PASS in all six. 506 pins and 19 port paths each
+
+``make handoff-check-cases`` then saw each read-back fail on its damaged
+copy: the GDS cut to half its length did not read, the LEF cut to half was
+discarded by the LEF reader, the LEF without vin_valid had 505 signal pins
+against 506 ports, and the slow view cut to half stopped on a syntax error.
 
 .. list-table::
    :header-rows: 1

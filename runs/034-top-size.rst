@@ -14,9 +14,10 @@ within its bar. The two checks stay open.
 How it was run: ``scripts/size/breakdown.tcl`` on the databases of run
 031's base (``3_6_place_repair_timing``, ``4_1_cts``, ``5_1_grt``) and run
 033's final top; ``scripts/size/repair_roots.tcl`` on the placed top;
-``scripts/size/repair_trial.tcl`` and ``scripts/size/hold_surplus.tcl``
+``scripts/size/repair_trial.tcl``, ``scripts/size/hold_surplus.tcl`` and
+``scripts/size/sram_leads.tcl``
 inside the flow (``make ... FLOW_VARIANT=<variant> RUN_SCRIPT=<script>
-run``) in scratch variants of the build folder (``p34``, ``feas``), which
+run``) in scratch variants of the build folder (``p34``, ``feas``, ``g36``), which
 ``make top-*`` does not read.
 
 Where the cells come from
@@ -172,6 +173,35 @@ and hold +9.2 ps where sign-off's reads +10.1 and +3.3 ps, so the count is
 an estimate. Removing all 582 would leave the top at 41,349 cells and
 47.33%; no ECO pass was run for them.
 
+Where the global route's hold comes from
+----------------------------------------
+
+``scripts/size/sram_leads.tcl`` reads run 031's tree (``4_cts``) with the
+tree stage's estimate (clock wires at M5) and after a global route, and
+gives each SRAM's clock arrival against the median of all 5,457 register
+clock pins at SS (gated branches included, unlike the tree stage, which
+aims at the ungated tree's median):
+
+=====================================  ================  ================
+                                       tree estimate     global route
+=====================================  ================  ================
+register median                        738.6 ps          766.4 ps
+SRAM leads, range                      46.7 to 121.8 ps  21.6 to 108.0 ps
+``g_pair[0].u_high``                   96.5 ps           62.8 ps
+``g_pair[1].u_high``                   62.7 ps           28.4 ps
+``g_plane[5]`` (line buffer)           46.7 ps           21.6 ps
+hold endpoints below 0 (before         20, worst -11.7   188, worst -22.4
+repair)                                ps, TNS -62.4 ps  ps, TNS -713.9 ps
+=====================================  ================  ================
+
+The global route adds 27.8 ps to the median and 16 to 62 ps to the SRAMs'
+chains, so six SRAMs lose 25 to 34 ps of their lead. ``g_pair[0].u_low``,
+into whose write data most of the global route's hold buffers went, still
+leads the median by 87.8 ps, so its misses come from early launching
+registers rather than from its own clock; the probe that would have traced
+them (``find_timing_paths`` to its ``wd_in`` pins) stopped with a
+segmentation fault and was not repeated.
+
 What the bars need
 ------------------
 
@@ -195,7 +225,9 @@ Next
 ----
 
 - A new run from placement whose tree chooses the SRAM clock taps on the
-  global route's latency, with the hold buffers counted at each stage
-  against this run's table.
+  global route's latency (the route delays the chains by up to 62 ps more
+  than the registers), with the early launching registers of
+  ``g_pair[0].u_low``'s write data traced first and the hold buffers
+  counted at each stage against this run's table.
 - A plan for the top's size that counts the broadcast's repeaters, from a
   trial placement with the final tile views.

@@ -33,3 +33,4 @@ run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 032,cva_top,ECO (GDS),10.2,0.0,-22.5,0,0,5754.6,41849,"run 031 base and ECO as pass 1; pass 2 repairs against the routed clocks, buffers 4 register clock pins and 8 tile inputs; pass 3 bypasses 15 single-load clock buffers with their nets' extractions joined and steps 10 to SLVT; sign-off FAIL: hold -22.5 ps at FF (34 wgt_data paths), port skew 61.7 ps (38 over at SS), 1 slew pin (329.9 ps); setup, clock slew, drc, lvs pass"
 033,cva_top,ECO (GDS),10.1,0.0,3.3,0,0,5760.5,41931,"run 032 as passes 1 to 3; ECO pass 4 times changed nets on estimates merged into the extraction (read_spef had left them without wires), gives the weight input leaves a branch buffer of their own, buffers two input ports and sizes hold and setup in one window (tile-launched paths to 25 ps); pass 5 moves the port buffers to the channel beside the north tile; sign-off PASS (29 checks): hold +3.3 ps at FF, port skew 41.6 ps, no slew pin over; flat timing passes (hold +0.6 ps at FF); cells +37.5% and utilization 47.4% open, recorded"
 034,cva_top,size analysis,,,,,,,,"cells by origin at each stage of run 031 and run 033 (placement repair 9,854, 5,990 of them on the broadcast; hold 5,085; clock 1,354); attempts: placement repair kept only from the final placement (10,578 buffers, no gain), repair at the library slew limits (7,789 buffers, still over the plan with the tree), surplus hold buffers on the routed top (582, 46 um2); cell count and utilization stay open"
+035,cva_top,release (make signoff),10.1,0.0,3.3,0,0,5760.5,41931,"make signoff from a clean checkout of f1d6559 in 114 min, every flow stage taken from the build cache by its inputs sums; tile SIGNOFF PASS (28), top SIGNOFF PASS (30); flat timing passes; 13 of 15 steps pass, cell-count-final and floorplan-check-final fail on the top (open); --release tile PASS; hand-off views built and read back"

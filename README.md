@@ -12,56 +12,185 @@ round-half-up shift, optional ReLU and saturation, and streams the results
 out. The specification is `doc/specification.rst`, the ports and registers
 are in `doc/interface.rst`.
 
-![routed top](runs/top-routed.png)
+![top floorplan](runs/top-small.png)
 
-The routed top after its five-pass ECO (run 033), drawn from its GDS on M3 to M9 by
-`make pictures`: eight tiles in two rows facing the spine, the weight banks
-beside each tile's pin edge, the line buffers at the west end, the window
-buffers on both sides of the keep-out, under the M8 and M9 straps of the
-supply grid. The routed tile (run 030) is in `runs/tile-routed.png`, the
-placed top of run 017 in `runs/top-placement.png` and the global-route usage
-around the keep-out in `runs/top-congestion.png` (`make route-usage`).
+The top as released, drawn from its GDS on M3, M4 and the cell outlines
+(`make pictures`): eight tiles in two rows facing the spine, the weight
+banks beside each tile's pin edge, the line buffers at the west end and the
+window buffers on both sides of the keep-out. The routed top on M3 to M9 is
+in `runs/top-routed.png`, the routed tile in `runs/tile-routed.png` and the
+global-route usage around the keep-out in `runs/top-congestion.png`.
+
+## Release 1.0
+
+Release 1.0 is commit f1d6559, judged by run 035 (`runs/035-release.rst`):
+one `make signoff` from a clean checkout of that commit, started at 02:08
+UTC and finished in 114 minutes, which took every flow stage from the build
+cache by its inputs' sums and ran both levels' whole sign-off runs and the
+project's checks. Both levels read SIGNOFF PASS (the tile 28 checks, the
+top 30) with the `signoff` command, which is the project's sign-off and is
+required, and `signoff run --release` reads SIGNOFF PASS at both levels (tile 28
+checks in 27.5 minutes, top 30 in 48.7 minutes). Flat timing of
+both final netlists meets setup and hold at SS and FF in both modes.
+
+**The macro is not signed off as a whole.** Two of the project's own checks
+fail on the top and stay open in `signoff/pending`: its size (41,931
+standard cells, 37.5% over its planned 30,500 against 10%) and its
+utilization (47.4% against 46% plus one point). Run 034
+(`runs/034-top-size.rst`) counts where the cells come from (9,854
+placement repair buffers, 5,990 of them on the broadcast's 1,024 bits to
+eight tiles; 5,085 hold buffers; 1,354 clock cells) and made three
+attempts, none of which brings either figure within its bar; the plan does
+not hold for this netlist and floorplan. Commits after f1d6559 add only the
+records of run 035 and its documents.
+
+The layouts are the tile of run 030 and the top of run 033 (run 031's base
+with five ECO passes from runs 031 to 033). SRAM timing rests on a
+typical-only model and the top's sign-off times the tiles through their
+Liberty views, so both are estimates where they enter.
 
 ## Targets and results
 
-The design is not signed off. Both levels read SIGNOFF PASS in their whole
-sign-off runs (the tile in run 030, the top in run 033), and flat timing of
-both levels' final netlists meets setup and hold at SS and FF in both
-modes, but the top misses two of the project's own checks: its size (41,931
-standard cells, 37.5% over its planned 30,500, against 10%) and with it its
-utilization (47.4% against 46% plus one point). Both stay open in
-`signoff/pending`. No release was made.
-
-Figures name the run that made them: `runs/runs.csv` and `runs/*.rst` for
-the flow, `runs/signoff.csv` for the recorded sign-off figures. They come
-from the tile of run 030 and the top of run 033: run 031's routed layout and
-its ECO as pass 1, passes 2 and 3 from run 032 (scripts of commit 537ed4f),
-and passes 4 and 5 of `make top-eco` from the scripts of commits 2cedf0f
-and cebf063, each level with a whole sign-off run with `--record`
-(`build/signoff/tile-030-record` and `build/signoff/top-full`), and the
-project's checks run on those layouts. These runs were made in one build
-folder stage by stage, not as one `make signoff` from a clean checkout.
-SRAM timing rests on a typical-only model, and the top's sign-off times the
-tiles through their Liberty views, so both are estimates where they enter.
-
-| target | required | measured | source |
+| target | required | measured (run 035 unless named) | source |
 |---|---|---|---|
-| throughput, sustained workload | one output block per 128 clk cycles | 128.00 cycles a block over two strips, vin always valid, vout always ready, on RTL and on the synthesized and final netlists of both levels | `make throughput-power`, runs 030 and 033 |
-| power | (no limit) | macro 303.3 mW at TT on the workload: top cells 38.1 mW, SRAMs 117.1 mW, eight tiles at 18.53 mW | `make throughput-power`, runs 030 and 033 |
+| throughput, sustained workload | one output block per 128 clk cycles | 128.00 cycles a block over two strips, vin always valid, vout always ready, on RTL and on the synthesized and final netlists of both levels | `make throughput-power` |
+| power | (no limit) | macro 303.3 mW at TT on the workload: top cells 38.1 mW, SRAMs 59.1 mW by Liberty and 58.0 mW by the specification, eight tiles at 18.53 mW; no SS or FF figure | sign-off `power`, `make throughput-power` |
 | bit-exact against the model | every output word | 12 runs pass at both levels, 7 cases, and on the final netlists (gatesim); the tile's own testbench, 2 runs | sign-off `bench`, `gatesim` |
-| mutants | 26 of 30, 14 of 20 in control | top 29/30 and 19/20, tile 29/30 and 17/20 | `doc/verification.rst` |
-| coverage | 90% lines and branches | passes at both levels | sign-off `coverage` |
-| compute clock, tile | 888.89 ps at SS with 5% OCV, hold at FF | setup +23.9 ps at SS, hold +8.9 ps at FF, extracted | tile sign-off, run 030 |
-| compute clock, top | the same | setup +10.1 ps at SS; hold +14.3 ps at SS, +14.7 ps at TT, +3.3 ps at FF (`wgt_data[6]` into the weight input registers); run 032 read -22.5 ps at FF on 34 endpoints | top sign-off, run 033 |
-| flat timing across the hierarchy | the same | func and shift: setup +10.4 ps at SS, hold +0.6 ps at FF (`wgt_data[6]`); at the tile ports setup +57.4 ps at SS, hold +19.0 ps at FF; run 032 read -22.9 ps and -1.7 ps | `make flat-timing`, runs 030 and 033 |
-| tile outline | 58%, about 2.2:1, pins on one long edge | 58.7% final (60.1% in run 027, 64.7% in run 023); 120.10 x 57.24 um (2.10:1), die area 6,874.3 um2 within its 6,875; all pins north | run 030, `make floorplan-check-final` |
-| top outline | 46%, about 1.3:1, channels at most 12 um | 47.4% final, over 46% plus one point (47.4% in run 032); 497.66 x 377.46 um (1.32:1), die area 187,848 um2 within its 187,850; channels 4.32 um | run 033, `make floorplan-check-final` |
-| keep-out | 20 x 20 um at 45% / 55%, no cells, no M1-M4 | centred at (223.95, 207.60) um; no cell and no M1-M4 shape inside the final top | `make keepout-check`, run 033 |
-| SLVT share | at most 32% | final: tile 21.6%, top 8.1%, all levels 19.6% | `make vt-share-final`, runs 030 and 033 |
-| size | about 215,000 cells, 18 SRAMs; planned 264,900 (specification, Planned size) | 281,387 final standard cells, 6.2% over the plan: tile 29,932 (+2.2%), top 41,931 (+37.5%, over its 10%: broadcast repeaters for the tile pins' 200 ps and hold buffers, runs 031 to 033); 18 SRAMs | `make cell-count-final`, runs 030 and 033 |
-| scan | chains of at most 2,000 flops | 4 chains of 653 a tile, each walking one clock-gate branch after another; 32 tile chains and 8 top chains, longest 696; all shift on the final netlists | `make scan-shift-final`, runs 030 and 033 |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.15% VDD, 0.15% VSS; top 1.125% VDD, 1.104% VSS in sign-off (4.05% and 3.74% in run 026); `make ir-spread` 1.09% VDD and 1.07% VSS with each tile at one node, 0.78% and 0.74% with each tile's power spread over its pins | sign-off `ir`, runs 030 and 033; `make ir-spread`, run 033 |
-| full sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (27 checks, run 030); top: SIGNOFF PASS (29 checks, run 033); the project's own checks fail on the top's cell count and utilization, open in `signoff/pending` | runs 030, 033 |
+| mutants | 26 of 30, 14 of 20 in control | top 29/30 and 19/20, tile 29/30 and 17/20 (at a release, where the tile's own testbench does not count, tile survivors 16, 102 and 103 return and the check still passes) | sign-off `mutants`, `doc/verification.rst` |
+| coverage | 90% lines and branches | top 99.3% and 97.8%, tile 100% and 100% | sign-off `coverage` |
+| compute clock, tile | 888.89 ps at SS with 5% OCV, hold at FF | setup +23.9 ps at SS, hold +8.9 ps at FF, extracted | tile sign-off |
+| compute clock, top | the same | setup +10.1 ps at SS (`wgt_valid` into `u_loader/word_count[5]`); hold +14.3 ps at SS, +14.7 ps at TT, +3.3 ps at FF (`wgt_data[6]` into `u_loader/input_data[6]`) | top sign-off |
+| flat timing across the hierarchy | the same | func and shift: setup +10.4 ps at SS, hold +0.6 ps at FF (`wgt_data[6]`); at the tile ports setup +57.4 ps at SS, hold +19.0 ps at FF | `make flat-timing` |
+| tile outline | 58%, about 2.2:1, pins on one long edge | 58.7%; 120.10 x 57.24 um (2.10:1), die area 6,874.3 um2 within its 6,875; all pins north | `make floorplan-check-final` |
+| top outline | 46%, about 1.3:1, channels at most 12 um | **47.4%, over 46% plus one point (open)**; 497.66 x 377.46 um (1.32:1), die area 187,848 um2 within its 187,850; channels 4.32 um | `make floorplan-check-final`, run 034 |
+| keep-out | 20 x 20 um at 45% / 55%, no cells, no M1-M4 | centred at (223.95, 207.60) um; no cell and no M1-M4 shape inside | `make keepout-check` |
+| SLVT share | at most 32% | tile 21.6%, top 8.1%, all levels 19.6% | `make vt-share-final` |
+| size | about 215,000 cells, 18 SRAMs; planned 264,900 (specification, Planned size) | 281,387 standard cells, 6.2% over the plan: tile 29,932 (+2.2%), **top 41,931 (+37.5%, over its 10%, open)**; 18 SRAMs | `make cell-count-final`, run 034 |
+| scan | chains of at most 2,000 flops | 4 chains of 653 a tile; 32 tile chains and 8 top chains, longest 696; all shift on the final netlists | `make scan-shift-final` |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.152%; top 1.125% VDD, 1.104% VSS; `make ir-spread` 1.091% VDD and 1.072% VSS with each tile at one node, 0.777% and 0.739% with each tile's power spread over its pins | sign-off `ir`, `make ir-spread` |
+| full sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (28 checks), top SIGNOFF PASS (30 checks); `--release` SIGNOFF PASS at both levels | run 035 |
+
+## Sign-off summary
+
+Every check of both levels in run 035's whole sign-off runs, printed by
+`scripts/signoff_summary.py` from their reports (status, items passed,
+figures):
+
+| check | cva_tile | cva_top |
+|---|---|---|
+| lock | PASS, 2 of 2 | PASS, 2 of 2 |
+| design | PASS, 14 of 14 | PASS, 14 of 14 |
+| bench | PASS, 15 of 15: 128 cycles a block | PASS, 16 of 16: 128 cycles a block |
+| coverage | PASS, 3 of 3: lines 100%, branches 100% | PASS, 3 of 3: lines 99.3%, branches 97.8% |
+| mutants | PASS, 2 of 2: 96.7%, control 85% | PASS, 2 of 2: 96.7%, control 95% |
+| gatesim | PASS, 24 of 24 | PASS, 24 of 24 |
+| size | PASS, 2 of 2: 30,014 cells after synthesis | PASS, 2 of 2: 25,465 cells after synthesis |
+| equiv | PASS, 5 of 5 | PASS, 6 of 6 |
+| rtl | PASS, 5 of 5 | PASS, 6 of 6 |
+| structure | PASS, 6 of 6 | PASS, 7 of 7 |
+| crossings | PASS, 2 of 2: 0 crossings | PASS, 6 of 6: 287 crossings |
+| frozen | N/A | N/A |
+| placement | PASS, 4 of 4: 29,932 cells, 58.7% | PASS, 4 of 4: 41,931 cells, 47.4% |
+| macros | N/A | PASS, 15 of 15 |
+| grid | PASS, 7 of 7 | PASS, 7 of 7 |
+| routing | PASS, 6 of 6: 0 router violations | PASS, 6 of 6: 0 router violations |
+| antenna | N/A | N/A |
+| power | PASS, 3 of 3: 18.5 mW | PASS, 4 of 4: 303.3 mW |
+| ir | PASS, 2 of 2: 0.152% | PASS, 2 of 2: 1.125% |
+| drc | PASS, 3 of 3: 0 violations | PASS, 3 of 3: 0 violations |
+| lvs | PASS, 7 of 7 | PASS, 7 of 7 |
+| corners | PASS, 11 of 11 | PASS, 11 of 11 |
+| parasitics | PASS, 3 of 3 | PASS, 3 of 3 |
+| slack | PASS, 30 of 30: setup SS 23.9 ps, hold SS 17.3 ps, TT 16.3 ps, FF 8.85 ps | PASS, 36 of 36: setup SS 10.1 ps, hold SS 14.3 ps, TT 14.7 ps, FF 3.32 ps |
+| clocks | PASS, 10 of 10: skew 24.6 ps, port skew 13.6 ps, slew 24.7 ps | PASS, 16 of 16: skew 178.5 ps, port skew 41.6 ps, slew 37.4 ps |
+| electrical | PASS, 13 of 13 | PASS, 13 of 13 |
+| sdc | PASS, 20 of 20 | PASS, 21 of 21 |
+| constrained | PASS, 19 of 19: 10,652 endpoints | PASS, 19 of 19: 38,659 endpoints |
+| exceptions | PASS, 3 of 3: 4 exceptions, 0 endpoints covered | PASS, 3 of 3: 10 exceptions, 10,938 endpoints covered |
+| rebuilt | N/A | N/A |
+| levels | N/A | PASS, 1 of 1 |
+| goals | PASS, 1 of 1 | PASS, 2 of 2 |
+| faults | N/A | N/A |
+| record | PASS, 15 of 15 | PASS, 16 of 16 |
+
+The project's own checks on the same layouts (`make signoff`):
+
+| check | result | figures |
+|---|---|---|
+| `throughput-power` | pass | 128.00 cycles a block everywhere; power as above |
+| `flat-timing` | pass | setup +10.4 ps at SS, hold +0.6 ps at FF, both modes |
+| `tile-port-slack` | ran | tables below |
+| `clock-branches` | ran | tile branch means 241.7 to 262.9 ps at SS (spread 21.2 ps); top 615.9 to 701.4 ps (spread 85.5 ps) |
+| `four-state` | pass | 60 items known in every sample |
+| `scan-shift-final` | pass | every chain of both levels, no mismatch |
+| `vt-share-final` | pass | 21.6%, 8.1%, 19.6% |
+| `cell-count-final` | **fail** | top +37.5% over 30,500 (open, run 034); tile +2.2% |
+| `floorplan-check-final` | **fail** | top utilization 47.4% (open, run 034); every other item of both levels passes |
+| `route-usage` | pass | global-route usage around the keep-out (`runs/top-congestion.png`) |
+| `keepout-check` | pass | no cell, no M1-M4 shape inside |
+| `ir-spread` | pass | 1.091% / 0.777% VDD, 1.072% / 0.739% VSS (point / spread) |
+
+## One tile abstract for every copy
+
+The same LEF and Liberty views serve all eight tiles, the mirrored north
+row (MX) included. The slack through each port group, worst over the tiles
+of each orientation, as the top's sign-off reads it with the views and as
+flat timing of both netlists reads it (`make tile-port-slack` of run 035,
+tables by `scripts/port_slack_table.py`; groups with no timed path left
+out):
+
+func, SS (ps, views / flat):
+
+| group | setup R0 | setup MX | hold R0 | hold MX |
+|---|---|---|---|---|
+| bc | 32.1 / 57.4 | 66.4 / 82.7 | 143.4 / 151.1 | 119.0 / 130.8 |
+| wt_data | 372.2 / 414.0 | 385.0 / 410.7 | 160.3 / 137.9 | 83.2 / 87.6 |
+| rst | 216.7 / 242.8 | 61.0 / 80.6 | 150.8 / 165.6 | 376.0 / 385.1 |
+| ps | 369.3 / 356.9 | 217.1 / 221.9 | 96.4 / 69.9 | 97.4 / 77.7 |
+| scan_in | 179.4 / 216.6 | 59.8 / 67.8 | 92.3 / 94.5 | 211.5 / 220.8 |
+| scan_out | 406.3 / 388.7 | 136.9 / 116.7 | 131.4 / 133.7 | 362.8 / 362.0 |
+
+func, FF (ps, views / flat):
+
+| group | setup R0 | setup MX | hold R0 | hold MX |
+|---|---|---|---|---|
+| bc | 311.3 / 325.0 | 338.6 / 351.0 | 71.0 / 75.1 | 82.6 / 90.8 |
+| wt_data | 453.0 / 473.6 | 461.6 / 474.1 | 171.2 / 160.4 | 137.9 / 141.6 |
+| rst | 499.1 / 516.6 | 365.8 / 379.9 | 42.2 / 49.7 | 204.3 / 209.2 |
+| ps | 578.0 / 567.4 | 483.5 / 479.5 | 29.4 / 33.7 | 25.6 / 19.0 |
+| scan_in | 383.3 / 409.2 | 234.1 / 239.8 | 35.8 / 35.0 | 146.9 / 149.6 |
+| scan_out | 515.7 / 482.0 | 332.4 / 299.0 | 68.6 / 80.6 | 205.8 / 225.5 |
+
+shift, SS (ps, views / flat):
+
+| group | setup R0 | setup MX | hold R0 | hold MX |
+|---|---|---|---|---|
+| bc | 9143.2 / 9168.5 | 9177.5 / 9193.8 | 143.4 / 151.1 | 119.0 / 130.8 |
+| wt_data | 9483.3 / 9525.1 | 9496.1 / 9521.8 | 160.3 / 137.9 | 83.2 / 87.6 |
+| rst | 9707.4 / 8753.4 | 9554.1 / 8597.8 | - / - | - / - |
+| ps | 9480.4 / 9468.0 | 9328.2 / 9333.0 | 96.4 / 69.9 | 97.4 / 77.7 |
+| scan_in | 7468.3 / 7505.5 | 7348.7 / 7356.7 | 92.3 / 94.5 | 211.5 / 220.8 |
+| scan_out | 7695.2 / 7677.6 | 7425.8 / 7405.6 | 131.4 / 133.7 | 362.8 / 362.0 |
+
+shift, FF (ps, views / flat):
+
+| group | setup R0 | setup MX | hold R0 | hold MX |
+|---|---|---|---|---|
+| bc | 9422.4 / 9436.1 | 9449.7 / 9462.1 | 71.0 / 75.1 | 82.6 / 90.8 |
+| wt_data | 9564.1 / 9584.7 | 9572.7 / 9585.2 | 171.2 / 160.4 | 137.9 / 141.6 |
+| rst | 9832.9 / 9237.0 | 9709.6 / 9122.7 | - / - | - / - |
+| ps | 9689.1 / 9678.5 | 9594.6 / 9590.6 | 29.4 / 33.7 | 25.6 / 19.0 |
+| scan_in | 7672.2 / 7698.1 | 7523.0 / 7528.7 | 35.8 / 35.0 | 146.9 / 149.6 |
+| scan_out | 7804.6 / 7770.9 | 7621.3 / 7587.9 | 68.6 / 80.6 | 205.8 / 225.5 |
+
+The views read setup into the tiles 6 to 42 ps pessimistic (their input
+checks are timed at the 200 ps slew they allow), the tiles' outputs up to
+20.2 ps optimistic for setup at SS and 33.7 ps at FF (their clock-to-output
+arcs carry no OCV derate, and a view holds only the latest arc at SS and the
+earliest at FF), and in shift mode the tile reset up to 956 ps optimistic,
+since the views are written with `test_mode` at 0 and leave out the
+test-mode reset bypass, a shift-period path with more than 8.5 ns to spare.
+`runs/035-release.rst` gives each case.
 
 ## Status
 
@@ -70,51 +199,21 @@ planned size), interface, integration notes and review table (`doc/`), the
 bit-exact reference model and its vectors, the RTL of both levels at full
 size (eight tiles, 18 SRAMs), frozen at cffc2bb with one later change for
 the top's port registers (review row R18), the self-checking testbenches
-with mutants and coverage, constraints for both levels and modes, and both
-levels routed to GDS. The tile (run 030, `runs/030-tile-clock-buffers.rst`)
-reads SIGNOFF PASS and passes the floorplan check at 58.7%, after its clock
-tree went from BUFx16f to BUFx8 and BUFx12 and its data inputs count on
-45 ps for hold (90 hold buffers, 702 in run 027). Its timing views are now
-written at boundary slews with the tile's derated checks, and read at most
-21.7 ps better than flat timing at any port group (125 ps on run 029). The hand-off
-views build with `make handoff` and are written the same way.
+with mutants and coverage, constraints for both levels and modes, both
+levels routed to GDS and signed off by `signoff` (SIGNOFF PASS), flat
+timing, the hand-off views (`make handoff`, run 035: every read-back passes
+and fails on a damaged copy) and CI.
 
-The top (run 033, `runs/033-top-eco-pass4.rst`) reads SIGNOFF PASS (29
-checks): setup +10.1 ps at SS, hold +3.3 ps at FF, port skew 41.6 ps at FF
-against 44 ps, clock slew 37.4 ps, no signal pin over its slew limit, IR
-1.125%. Run 033 keeps run 032's three ECO passes and adds two. Passes 1 to 3
-had timed the nets they changed with pin loads only, because reading the
-extraction leaves every net that it does not annotate without wires; from
-pass 4 each changed net is timed on its placement estimate merged into the
-extraction (`flow/spef_merge.py`). Pass 4 gives the weight input registers'
-four leaves a branch buffer of their own, since the tree had fed them over
-110 um of wire to a level-2 buffer and up to 203 um back (port skew 61.7 ps
-to 41.6 ps), sizes the cells of the paths still short of hold for hold and
-setup together, and holds paths launched from a tile to 25 ps of hold, the
-views' measured optimism. Pass 5 moves the buffer of `cfg_hwdata[18]`,
-which legalization had put below the north tile row 240 um of wire from its
-port, to the channel beside the tile. Flat timing now meets setup (+10.4 ps
-at SS) and hold (+0.6 ps at FF) in both modes.
-
-Open, on the top: the project's cell count (41,931 standard cells, 37.5%
-over the planned 30,500, against 10%) and utilization (47.4% against 46%
-plus one point), from the broadcast repeaters that the tile pins' slew
-limit needs and from hold buffers into one SRAM after global routing; both
-are made before the ECO and need the tree and placement stages run again.
-The thinnest sign-off margins are hold at FF on `wgt_data[6]` and the
-output registers' port skew at FF.
-
-Not shown: one uninterrupted `make signoff` from a clean checkout of the
-final commit, and with it the release; every stage ran in this build
-folder: run 031's base and ECO pass 1 and run 032's passes 2 and 3 in
-earlier sessions, run 033's passes 4 and 5 in this one, with the input
-stamps of the earlier passes written by hand (recorded in the run's file).
-CI passed on a clean clone of commit 635f225 (16 steps, 22.6 minutes, empty
-HOME), the last change to anything but this README and the run 033
-record's table of tile port slack.
-
-Known weaknesses are listed in `doc/verification.rst` (mutant survivors that
-no port shows, checks that rest on one workload).
+Open: the top's cell count and utilization (`signoff/pending`, run 034).
+Closing them needs a run from placement whose tree and global route need
+far fewer hold buffers, and a plan for the top that counts the broadcast's
+repeaters. Known weaknesses: the thinnest margins are hold at FF on
+`wgt_data[6]` (+3.3 ps, +0.6 ps flat) and port skew at FF (41.6 against
+44.4 ps); with the fast corner's integration SDC, which counts the port
+budgets from one reference register rather than from the mean clock
+arrival, hold from `wgt_data` reads -4.1 ps flat, so the SoC must keep at
+least 8.1 ps of delay there or time the macro with its netlist; mutant
+survivors that no port shows are listed in `doc/verification.rst`.
 
 ## Building
 
@@ -134,12 +233,15 @@ the project's sign-off and is required.
 | `make flat-timing` | both levels' final netlists and parasitics in sta, setup and hold at SS and FF in both modes |
 | `make floorplan-check`, `floorplan-check-top`, `floorplan-check-final` | floorplan, pin, keep-out and scan targets on the placed or final levels |
 | `make four-state`, `scan-shift-final`, `vt-share-final`, `cell-count-final`, `keepout-check`, `route-usage` | the project's own checks of what sign-off does not measure |
-| `make pictures` | the layout pictures `runs/top-routed.png` and `runs/tile-routed.png` from the final GDS (`scripts/layout_picture.py`) |
+| `make pictures` | the layout pictures `runs/top-routed.png`, `runs/tile-routed.png` and `runs/top-small.png` from the final GDS (`scripts/layout_picture.py`) |
 | `make ir-spread` | the top's static IR drop with each tile's power at one node, as sign-off puts it, and spread over the tile's M6 pins (`scripts/ir_spread.tcl`), the spread drop held to 1.5% |
 | `make throughput-power` | cycles per block of the workload on RTL, on each gate-level netlist and in the power run, and the power of each level and of the macro, from the sign-off runs of both levels (`scripts/throughput_power.py`) |
 | `make clock-branches` | each clock-gate branch's mean latency at SS and FF and the spread between branches, on both final levels (`scripts/clock_branches.tcl`) |
 | `make tile-port-slack` | the slack through each tile copy's port groups, read with the tile's views and flat, at SS and FF in both modes (`scripts/tile_port_slack.tcl`) |
 | `make handoff` | the hand-off views of the top from the final databases into `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, integration SDCs, their read-back checks, a comparison with flat timing and a manifest (`flow/handoff.mk`); `make handoff-check-cases` shows each read-back failing on a damaged copy |
+| `scripts/signoff_summary.py TILE_REPORT TOP_REPORT` | the table of every sign-off check of both levels, from their `report.json` |
+| `scripts/port_slack_table.py [FOLDER]` | the tables of slack through the tile ports with the views and flat, from `make tile-port-slack` |
+| `scripts/size/*.tcl` | the top's cells by origin, its repair buffers by the net they repair, placement-repair trials, surplus hold buffers and SRAM clock leads (run 034; each file says how it is run) |
 
 A flow stage is run again when the content of its inputs changes, not their
 dates: each tracked result keeps a stamp of its inputs' sums
