@@ -200,7 +200,23 @@ into whose write data most of the global route's hold buffers went, still
 leads the median by 87.8 ps, so its misses come from early launching
 registers rather than from its own clock; the probe that would have traced
 them (``find_timing_paths`` to its ``wd_in`` pins) stopped with a
-segmentation fault and was not repeated.
+segmentation fault.
+
+``report_checks`` to two of those pins does run (the end of
+``sram_leads.tcl``). On the same global route of the tree's database, the
+worst hold path into ``wd_in[162]`` reads +18.7 ps at FF, from
+``u_builder/g_slice[1].slice_register[34]`` through one inverter, and into
+``wd_in[72]`` +12.0 ps; reading the tree stage's written SDC
+(``4_cts.sdc``, ``LEADS_STAGE_SDC=1``) instead of the project's gives the same
+slacks. The flow's
+global-route stage reported the first at -64.6 ps before its hold repair,
+which put eight BUFx2 on the path (seven on ``wd_in[213]``, four on
+``wd_in[72]`` beside an HB4 of the tree stage). Between the route and that repair the stage runs
+``repair_design`` (744 buffers), setup repair (151 cells resized, 92 of
+them to SLVT), detailed placement and an incremental route; which of these
+moves the path by 83 ps was not found. The same report shows the last net
+of the SRAM's clock chain, 7.4 um between its buffer and the SRAM's pin, at
+34.1 fF and 49.8 ps of wire delay at FF on the global route.
 
 What the bars need
 ------------------
@@ -226,8 +242,9 @@ Next
 
 - A new run from placement whose tree chooses the SRAM clock taps on the
   global route's latency (the route delays the chains by up to 62 ps more
-  than the registers), with the early launching registers of
-  ``g_pair[0].u_low``'s write data traced first and the hold buffers
-  counted at each stage against this run's table.
+  than the registers), with the global-route stage's -64.6 ps on
+  ``g_pair[0].u_low``'s write data traced first (an independent global
+  route of the same database reads +18.7 ps) and the hold buffers counted
+  at each stage against this run's table.
 - A plan for the top's size that counts the broadcast's repeaters, from a
   trial placement with the final tile views.

@@ -8,7 +8,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 set ::clock_tree_built 1
-read_sdc $::env(TIMING_CONSTRAINTS)
+# the project's SDC again with the tree built, as the tree stage reads it
+# (LEADS_STAGE_SDC keeps the stage's own 4_cts.sdc instead)
+if {![info exists ::env(LEADS_STAGE_SDC)]} {
+    read_sdc $::env(TIMING_CONSTRAINTS)
+}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set registers {}
@@ -37,3 +41,8 @@ leads placement
 log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 estimate_parasitics -global_routing
 leads global_route
+
+# the worst hold paths into two write-data bits of g_pair[0].u_low, which the
+# flow's global-route stage repaired first
+report_checks -path_delay min -to [get_pins {u_window_buffer/g_pair[0].u_low/u_macro/wd_in[162]}] -format full_clock_expanded -fields {fanout cap slew}
+report_checks -path_delay min -to [get_pins {u_window_buffer/g_pair[0].u_low/u_macro/wd_in[72]}] -format full_clock_expanded
