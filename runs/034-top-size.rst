@@ -14,8 +14,8 @@ within its bar. The two checks stay open.
 How it was run: ``scripts/size/breakdown.tcl`` on the databases of run
 031's base (``3_6_place_repair_timing``, ``4_1_cts``, ``5_1_grt``) and run
 033's final top; ``scripts/size/repair_roots.tcl`` on the placed top;
-``scripts/size/repair_trial.tcl``, ``scripts/size/hold_surplus.tcl`` and
-``scripts/size/sram_leads.tcl``
+``scripts/size/repair_trial.tcl``, ``scripts/size/hold_surplus.tcl``,
+``scripts/size/sram_leads.tcl`` and ``scripts/size/grt_steps.tcl``
 inside the flow (``make ... FLOW_VARIANT=<variant> RUN_SCRIPT=<script>
 run``) in scratch variants of the build folder (``p34``, ``feas``, ``g36``), which
 ``make top-*`` does not read.
@@ -166,9 +166,8 @@ after their delays at SS:
 
 The hold repair of the tree (1,562) and of the global route (2,120) made
 the rest: the global route's are mostly into the write data of the window
-buffer ``g_pair[0].u_low``, whose clock chain arrived 57 ps ahead of the
-registers' median on the tree stage's estimate and 13 ps ahead on the
-global route (run 033). The final report's extraction reads setup -9.9 ps
+buffer ``g_pair[0].u_low``, whose paths the global route's own slew repair
+had made faster (below). The final report's extraction reads setup -9.9 ps
 and hold +9.2 ps where sign-off's reads +10.1 and +3.3 ps, so the count is
 an estimate. Removing all 582 would leave the top at 41,349 cells and
 47.33%; no ECO pass was run for them.
@@ -197,26 +196,38 @@ repair)                                ps, TNS -62.4 ps  ps, TNS -713.9 ps
 The global route adds 27.8 ps to the median and 16 to 62 ps to the SRAMs'
 chains, so six SRAMs lose 25 to 34 ps of their lead. ``g_pair[0].u_low``,
 into whose write data most of the global route's hold buffers went, still
-leads the median by 87.8 ps, so its misses come from early launching
-registers rather than from its own clock; the probe that would have traced
-them (``find_timing_paths`` to its ``wd_in`` pins) stopped with a
-segmentation fault.
+leads the median by 87.8 ps, so its misses do not come from its own clock
+alone. (``find_timing_paths`` to its ``wd_in`` pins stopped with a
+segmentation fault; ``report_checks`` runs.)
 
-``report_checks`` to two of those pins does run (the end of
-``sram_leads.tcl``). On the same global route of the tree's database, the
-worst hold path into ``wd_in[162]`` reads +18.7 ps at FF, from
-``u_builder/g_slice[1].slice_register[34]`` through one inverter, and into
-``wd_in[72]`` +12.0 ps; reading the tree stage's written SDC
-(``4_cts.sdc``, ``LEADS_STAGE_SDC=1``) instead of the project's gives the same
-slacks. The flow's
-global-route stage reported the first at -64.6 ps before its hold repair,
-which put eight BUFx2 on the path (seven on ``wd_in[213]``, four on
-``wd_in[72]`` beside an HB4 of the tree stage). Between the route and that repair the stage runs
-``repair_design`` (744 buffers), setup repair (151 cells resized, 92 of
-them to SLVT), detailed placement and an incremental route; which of these
-moves the path by 83 ps was not found. The same report shows the last net
-of the SRAM's clock chain, 7.4 um between its buffer and the SRAM's pin, at
-34.1 fF and 49.8 ps of wire delay at FF on the global route.
+On the same global route, the worst hold path into ``wd_in[162]`` reads
++18.7 ps at FF, from ``u_builder/g_slice[1].slice_register[34]`` through
+one inverter, and into ``wd_in[72]`` +12.0 ps (the end of
+``sram_leads.tcl``); the tree stage's written SDC (``4_cts.sdc``,
+``LEADS_STAGE_SDC=1``) gives the same slacks. The flow's global-route stage
+reported the first at -64.6 ps before its hold repair, which put eight
+BUFx2 on the path (seven on ``wd_in[213]``, four on ``wd_in[72]`` beside an
+HB4 of the tree stage). Between the route and that repair the stage runs
+``repair_design`` (744 buffers), detailed placement, an incremental route
+and setup repair (151 cells resized, 92 of them to SLVT).
+``scripts/size/grt_steps.tcl`` repeats these steps on the tree's database
+without the hold repair (lines trimmed):
+
+::
+
+    steps global route            ...wd_in[162]  slack    18.7 ps, worst hold -22.4 ps, violations 176
+    steps after repair_design     ...wd_in[162]  slack   -25.2 ps, worst hold -25.6 ps, violations 183
+    steps after incremental route ...wd_in[162]  slack   -25.2 ps, worst hold -25.6 ps, violations 178
+    steps after setup repair      ...wd_in[162]  slack   -25.2 ps, worst hold -32.6 ps, violations 195
+
+So the stage's slew repair, with its 20% margin, takes 43.9 ps of hold off
+this bit (the slice register's output read 148.9 ps of slew at FF on the
+global route), and the hold repair then adds eight buffers to give it
+back; ``wd_in[72]`` stays at +12.0 ps. The rest of the gap to the stage's
+-64.6 ps was not found (the stage's hold repair counts a 10 ps margin).
+The report of ``sram_leads.tcl`` also shows the last net of the SRAM's
+clock chain, 7.4 um between its buffer and the SRAM's pin, at 34.1 fF and
+49.8 ps of wire delay at FF on the global route.
 
 What the bars need
 ------------------
@@ -242,9 +253,9 @@ Next
 
 - A new run from placement whose tree chooses the SRAM clock taps on the
   global route's latency (the route delays the chains by up to 62 ps more
-  than the registers), with the global-route stage's -64.6 ps on
-  ``g_pair[0].u_low``'s write data traced first (an independent global
-  route of the same database reads +18.7 ps) and the hold buffers counted
-  at each stage against this run's table.
+  than the registers), the global route's slew repair kept from speeding
+  up paths that hold repair then slows again (43.9 ps on
+  ``g_pair[0].u_low``'s write data), and the hold buffers counted at each
+  stage against this run's table.
 - A plan for the top's size that counts the broadcast's repeaters, from a
   trial placement with the final tile views.

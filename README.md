@@ -29,9 +29,9 @@ UTC and finished in 114 minutes, which took every flow stage from the build
 cache by its inputs' sums and ran both levels' whole sign-off runs and the
 project's checks. Both levels read SIGNOFF PASS (the tile 28 checks, the
 top 30) with the `signoff` command, which is the project's sign-off and is
-required, and `signoff run --release` reads SIGNOFF PASS at both levels (tile 28
-checks in 27.5 minutes, top 30 in 48.7 minutes). Flat timing of
-both final netlists meets setup and hold at SS and FF in both modes.
+required, and `signoff run --release` reads SIGNOFF PASS at both levels
+(the tile in 27.5 minutes, the top in 48.7). Flat timing of both final
+netlists meets setup and hold at SS and FF in both modes.
 
 **The macro is not signed off as a whole.** Two of the project's own checks
 fail on the top and stay open in `signoff/pending`: its size (41,931
@@ -41,8 +41,9 @@ utilization (47.4% against 46% plus one point). Run 034
 placement repair buffers, 5,990 of them on the broadcast's 1,024 bits to
 eight tiles; 5,085 hold buffers; 1,354 clock cells) and made three
 attempts, none of which brings either figure within its bar; the plan does
-not hold for this netlist and floorplan. Commits after f1d6559 add only the
-records of run 035 and its documents.
+not hold for this netlist and floorplan. Commits after f1d6559 add the
+records of runs 034 and 035, their documents and the scripts that print
+their tables, and change no input of the flow or of sign-off.
 
 The layouts are the tile of run 030 and the top of run 033 (run 031's base
 with five ECO passes from runs 031 to 033). SRAM timing rests on a
@@ -207,7 +208,9 @@ and fails on a damaged copy) and CI.
 Open: the top's cell count and utilization (`signoff/pending`, run 034).
 Closing them needs a run from placement whose tree and global route need
 far fewer hold buffers, and a plan for the top that counts the broadcast's
-repeaters. Known weaknesses: the thinnest margins are hold at FF on
+repeaters. Run 034 found one cause of the global route's 2,120 hold
+buffers: its slew repair, with a 20% margin, speeds up write-data paths of
+the window buffer by up to 43.9 ps, which hold repair then slows again. Known weaknesses: the thinnest margins are hold at FF on
 `wgt_data[6]` (+3.3 ps, +0.6 ps flat) and port skew at FF (41.6 against
 44.4 ps); with the fast corner's integration SDC, which counts the port
 budgets from one reference register rather than from the mean clock
