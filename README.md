@@ -218,8 +218,10 @@ arrival, hold from `wgt_data` reads -4.1 ps flat, so the SoC must keep at
 least 8.1 ps of delay there or time the macro with its netlist; mutant
 survivors that no port shows are listed in `doc/verification.rst`.
 
-CI (`.ci/run`, which installs what it uses and runs `make ci`) passed on a
-clean clone of commit b176419 with an empty HOME: 16 steps in 25.1 minutes.
+CI (`.ci/run`, which installs what it uses and runs `make ci`) passed with
+an empty HOME on clean clones of commit b176419 (16 steps in 25.1 minutes)
+and of 9d25c9c (16 steps in 26.3 minutes), the last change to anything but
+this sentence.
 
 ## Building
 
