@@ -220,11 +220,24 @@ without the hold repair (lines trimmed):
     steps after incremental route ...wd_in[162]  slack   -25.2 ps, worst hold -25.6 ps, violations 178
     steps after setup repair      ...wd_in[162]  slack   -25.2 ps, worst hold -32.6 ps, violations 195
 
-So the stage's slew repair, with its 20% margin, takes 43.9 ps of hold off
-this bit (the slice register's output read 148.9 ps of slew at FF on the
-global route), and the hold repair then adds eight buffers to give it
-back; ``wd_in[72]`` stays at +12.0 ps. The rest of the gap to the stage's
--64.6 ps was not found (the stage's hold repair counts a 10 ps margin).
+Repeated this way, the stage's slew repair with its 20% margin takes
+43.9 ps of hold off this bit (the slice register's output read 148.9 ps of
+slew at FF on the global route); ``wd_in[72]`` stays at +12.0 ps. That is
+not the whole cause. The global-route stage run again on the same tree with
+``SLEW_MARGIN = 0`` (variant ``g37``, ``make ... FLOW_VARIANT=g37
+SLEW_MARGIN=0 grt``) repaired 142 slew violations with 197 buffers instead
+of 536 with 744, and still read hold before its repair as:
+
+::
+
+    [INFO RSZ-0046] Found 883 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -53.892 | -8867.503 | u_window_buffer/g_pair[0].u_low/u_macro/wd_in[162]
+
+against 888 endpoints, -64.6 ps and -8,899 ps with the 20% margin. So the
+stage's own route or estimate reads this bit some 70 ps worse than the
+independent route above, for a reason not found in this run. The trial's
+hold repair had inserted 923 buffers after 310 iterations when this record
+was written, and its total is not given.
 The report of ``sram_leads.tcl`` also shows the last net of the SRAM's
 clock chain, 7.4 um between its buffer and the SRAM's pin, at 34.1 fF and
 49.8 ps of wire delay at FF on the global route.
@@ -253,9 +266,9 @@ Next
 
 - A new run from placement whose tree chooses the SRAM clock taps on the
   global route's latency (the route delays the chains by up to 62 ps more
-  than the registers), the global route's slew repair kept from speeding
-  up paths that hold repair then slows again (43.9 ps on
-  ``g_pair[0].u_low``'s write data), and the hold buffers counted at each
-  stage against this run's table.
+  than the registers), the global-route stage's hold reading of
+  ``g_pair[0].u_low``'s write data traced first (-53.9 ps with no slew
+  margin, where an independent route of the same tree reads +18.7 ps), and
+  the hold buffers counted at each stage against this run's table.
 - A plan for the top's size that counts the broadcast's repeaters, from a
   trial placement with the final tile views.

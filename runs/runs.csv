@@ -34,3 +34,4 @@ run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 033,cva_top,ECO (GDS),10.1,0.0,3.3,0,0,5760.5,41931,"run 032 as passes 1 to 3; ECO pass 4 times changed nets on estimates merged into the extraction (read_spef had left them without wires), gives the weight input leaves a branch buffer of their own, buffers two input ports and sizes hold and setup in one window (tile-launched paths to 25 ps); pass 5 moves the port buffers to the channel beside the north tile; sign-off PASS (29 checks): hold +3.3 ps at FF, port skew 41.6 ps, no slew pin over; flat timing passes (hold +0.6 ps at FF); cells +37.5% and utilization 47.4% open, recorded"
 034,cva_top,size analysis,,,,,,,,"cells by origin at each stage of run 031 and run 033 (placement repair 9,854, 5,990 of them on the broadcast; hold 5,085; clock 1,354); attempts: placement repair kept only from the final placement (10,578 buffers, no gain), repair at the library slew limits (7,789 buffers, still over the plan with the tree), surplus hold buffers on the routed top (582, 46 um2); cell count and utilization stay open"
 035,cva_top,release (make signoff),10.1,0.0,3.3,0,0,5760.5,41931,"make signoff from a clean checkout of f1d6559 in 114 min, every flow stage taken from the build cache by its inputs sums; tile SIGNOFF PASS (28), top SIGNOFF PASS (30); flat timing passes; 13 of 15 steps pass, cell-count-final and floorplan-check-final fail on the top (open); --release tile PASS; hand-off views built and read back"
+036,cva_top,global route (trial),-59.7,,-53.9,,,,,"run 031 tree, global-route stage again with SLEW_MARGIN = 0 (variant g37): 142 slew violations and 197 buffers (744 with 20%), 482 setup endpoints repaired to -59.7 ps, 883 hold endpoints worst -53.9 ps at g_pair[0].u_low wd_in[162] (888, -64.6 ps with 20%): the slew margin is not the cause of the global route hold buffers; recorded in run 034"

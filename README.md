@@ -208,9 +208,11 @@ and fails on a damaged copy) and CI.
 Open: the top's cell count and utilization (`signoff/pending`, run 034).
 Closing them needs a run from placement whose tree and global route need
 far fewer hold buffers, and a plan for the top that counts the broadcast's
-repeaters. Run 034 found one cause of the global route's 2,120 hold
-buffers: its slew repair, with a 20% margin, speeds up write-data paths of
-the window buffer by up to 43.9 ps, which hold repair then slows again. Known weaknesses: the thinnest margins are hold at FF on
+repeaters. The cause of the global route's 2,120 hold buffers is not found
+yet (run 034): repeating the stage's steps shows its slew repair taking
+43.9 ps of hold off one write-data bit of the window buffer, but the stage
+run again without the slew margin still reads that bit at -53.9 ps and 883
+endpoints short of hold. Known weaknesses: the thinnest margins are hold at FF on
 `wgt_data[6]` (+3.3 ps, +0.6 ps flat) and port skew at FF (41.6 against
 44.4 ps); with the fast corner's integration SDC, which counts the port
 budgets from one reference register rather than from the mean clock
