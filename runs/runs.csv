@@ -22,8 +22,8 @@ run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 021,cva_top,global route,-432.4,-105629.0,-23.2,0,,5773.5,37982,converged after 10 extra iterations; no incremental repair; no antenna rules in the kit; detailed route not started with timing this far off
 022,cva_top,flat timing (trial),-349.5,,1.9,,,,,sta on both levels with the top at its tree and placement parasitics; tile ports setup +8.9 ps SS hold +7.7 ps FF; a tile SPEF scaled by 5 fails
 023,cva_tile,final (GDS),14.2,0.0,15.8,0,0,4300.6,35538,M5 straps at 2.7 um; drop 0.234% VDD 0.224% VSS; whole sign-off run passes; insertion 218.5 ps SS 133.0 ps FF
-024,cva_top,clock tree,-88.2,-15279.9,-104.0,,,,,RTL of cffc2bb; loader and output-counter paths gone; worst setup line-buffer read into the slice register; hold repair inserted 9 buffers and left SRAM inputs -104 ps at FF, cause not found
-025,cva_top,final (GDS),-13.3,-24.2,-12.6,0,0,5174.0,37030,SRAM clock chains; sign-off FAIL: hold 82 endpoints at FF, clock slew 263 pins at TT, port skew, 15-29 slew pins, IR 4.05%; flat timing -52.1 ps setup at the tile ports
+024,cva_top,clock tree,-88.2,-15279.9,-104.0,,,,,"RTL of cffc2bb; loader and output-counter paths gone; worst setup line-buffer read into the slice register; hold repair inserted 9 buffers and left SRAM inputs -104 ps at FF, cause not found"
+025,cva_top,final (GDS),-13.3,-24.2,-12.6,0,0,5174.0,37030,"SRAM clock chains; sign-off FAIL: hold 82 endpoints at FF, clock slew 263 pins at TT, port skew, 15-29 slew pins, IR 4.05%; flat timing -52.1 ps setup at the tile ports"
 026,cva_top,ECO (GDS),-11.6,-32.7,-7.3,0,0,5224.2,37508,"Vt swaps on 420 cells, 3 input buffers to their ports, 39 slew and 394 hold buffers, every net routed again (45 min); sign-off OPEN: setup 4 endpoints at SS, hold 50 at FF, clock slew 270 pins, port skew, 2/26 slew pins, IR 4.05%"
 027,cva_tile,final (GDS),22.1,0.0,6.7,0,0,3970.2,30512,"scan chains by clock-gate branch, gated branches balanced (54.1 to 19.4 ps at SS), 25 ps minimum on the data inputs, 10 ps hold margin; 702 hold buffers against 4899; 60.1% utilization against 64.7%; sign-off PASS (26 checks, die-area goal met), recorded"
 028,cva_top,port slack (analysis),-37.8,,-1.3,,,,,"run 026 timed at every tile copy's ports with the tile views and flat; flat setup -37.8 ps (scan_out[28] from u_tile_7) and hold -1.3 ps at FF (u_tile_2 ps_data[15]); views up to 67 ps optimistic from zero-slew arcs, no OCV and max arcs for hold; flat budgets the top's ports from a tile register; kit clock-gate arcs drop the gated registers in shift"
