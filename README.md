@@ -221,9 +221,9 @@ least 8.1 ps of delay there or time the macro with its netlist; mutant
 survivors that no port shows are listed in `doc/verification.rst`.
 
 CI (`.ci/run`, which installs what it uses and runs `make ci`) passed with
-an empty HOME on clean clones of commit b176419 (16 steps in 25.1 minutes)
-and of 9d25c9c (16 steps in 26.3 minutes), the last change to anything but
-this sentence.
+an empty HOME on clean clones of commit b176419 (16 steps in 25.1 minutes),
+9d25c9c (26.3 minutes) and 0b9d46c (30.2 minutes), the last change to
+anything but this sentence.
 
 ## Building
 
