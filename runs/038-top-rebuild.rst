@@ -102,3 +102,34 @@ libraries and the tile's fast view), 85 endpoints miss hold, worst -52.9 ps,
 64 of them the weight input registers ``u_loader/input_data[]``, as in the
 release, where pass 4 gave those registers a clock branch of their own
 (``flow/port_branches.tcl``).
+
+After ECO pass 2
+----------------
+
+The first ``make top-eco`` stopped during pass 2 when its session ended;
+pass 1's result was kept by its stamp, and ``make top-eco`` ran pass 2
+again from it (13:26 to 14:55 UTC, 89 min, 43,208 nets routed again). The
+pass's own timing (``eco2/6_0_eco.log``) and ``breakdown.tcl`` on
+``eco2/6_1_fill.odb``, against the same of the release's pass 2 (its results
+copied out of the build folder before this run):
+
+=====================================  ===================  ===================
+                                       release, pass 2      this run, pass 2
+=====================================  ===================  ===================
+before: setup, hold                    -36.5 ps, -50.9 ps   -7.8 ps, -53.7 ps
+after: setup (total)                   +2.1 ps (0.0)        -5.9 ps (-7.7)
+after: hold (total)                    -30.3 ps (-374.1)    -40.8 ps (-425.5)
+after: max slew violations             2                    6
+cells                                  41,810 / 5,751.1     40,429 / 5,652.8
+                                       um2                  um2
+hold cells                             4,985 / 445.8 um2    3,602 / 341.8 um2
+=====================================  ===================  ===================
+
+Utilization after pass 2 is 47.30% of the core. The pass buffered 19 tile
+input pins over their 180 ps limit at SS; ten of them, ``u_tile_4/bc_data``
+bits 424 to 498, read 696 to 1,027 ps, each a single load driven by a
+``BUFx12f`` about 70 um east of the tile's east end, as three bits of the
+same tile read 541 to 755 ps after the release's pass 1. Read at FF alone
+with the pass's extraction, as after pass 1, 32 endpoints miss hold, worst
+-42.6 ps, all of them ``u_loader/input_data[]``, which pass 4 gives their
+own clock branch.
