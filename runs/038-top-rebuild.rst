@@ -133,3 +133,27 @@ same tile read 541 to 755 ps after the release's pass 1. Read at FF alone
 with the pass's extraction, as after pass 1, 32 endpoints miss hold, worst
 -42.6 ps, all of them ``u_loader/input_data[]``, which pass 4 gives their
 own clock branch.
+
+After ECO pass 3
+----------------
+
+Pass 3 ran from 14:49 to 15:54 UTC (65 min). It sizes the port registers'
+clock cells (``flow/port_clock_sizing.tcl``), which cost setup that the Vt
+swap and the delay cells then won back:
+
+=====================================  ===================  ===================
+                                       release, pass 3      this run, pass 3
+=====================================  ===================  ===================
+before: setup, hold                    +2.1 ps, -29.4 ps    -5.9 ps, -40.9 ps
+after: setup (total)                   +10.2 ps (0.0)       +3.6 ps (0.0)
+after: hold (total)                    -21.0 ps (-109.0)    -44.6 ps (-582.8)
+after: max slew violations             1                    5
+cells                                  41,849 / 5,754.6     40,456 / 5,654.9
+                                       um2                  um2
+hold cells                             5,036 / 450.6 um2    3,642 / 345.2 um2
+=====================================  ===================  ===================
+
+Utilization after pass 3 is 47.30%. Read at FF alone with the pass's
+extraction, 40 endpoints miss hold, worst -44.0 ps, all of them again
+``u_loader/input_data[]``: the rebuilt top's weight input registers miss by
+more than the release's did before pass 4 gave them their clock branch.
