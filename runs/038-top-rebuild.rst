@@ -157,3 +157,28 @@ Utilization after pass 3 is 47.30%. Read at FF alone with the pass's
 extraction, 40 endpoints miss hold, worst -44.0 ps, all of them again
 ``u_loader/input_data[]``: the rebuilt top's weight input registers miss by
 more than the release's did before pass 4 gave them their clock branch.
+
+After ECO pass 4
+----------------
+
+Pass 4 ran from 15:54 to 17:05 UTC (71 min). ``flow/port_branches.tcl``
+gave the weight input registers' leaves a branch buffer of their own, which
+took hold from -44.1 to -1.5 ps by the pass's estimate and cost setup
+(-50.0 ps) that the delay cells one size smaller won back; 58 window fills
+and 7 resized cells on ``u_share_adder/arrival_data[]`` then set each
+path's hold between 25 and 50 ps:
+
+=====================================  ===================  ===================
+                                       release, pass 4      this run, pass 4
+=====================================  ===================  ===================
+before: setup, hold                    +10.2 ps, -20.8 ps   +2.8 ps, -44.1 ps
+after: setup (total)                   +15.0 ps (0.0)       -3.4 ps (-8.4)
+after: hold (total)                    +4.6 ps (0.0)        +4.6 ps (0.0)
+after: max slew violations             1                    6
+cells                                  41,927 / 5,760.3     40,602 / 5,665.9
+                                       um2                  um2
+hold cells                             5,081 / 453.2 um2    3,729 / 352.4 um2
+=====================================  ===================  ===================
+
+Utilization after pass 4 is 47.31%. Read at FF alone with the pass's
+extraction, no endpoint misses hold (worst +4.6 ps).
