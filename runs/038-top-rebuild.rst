@@ -9,10 +9,10 @@ placement (run 031), then global route, detailed route, the final stage and
 the five ECO passes. The released top's results were copied out of the
 build folder first, so release 1.0 can be judged again without a rebuild.
 
-This record is written while the ECO passes run. What is measured so far is
-the routed top before its ECO and after ECO pass 1; passes 2 to 5, the top's
-sign-off run, flat timing and the project's checks follow in this record
-once they have run.
+This record was written as each ECO pass ended. It gives the routed top
+before its ECO, each of the five passes, the top's timing sign-off and the
+project's checks that read the layout alone. The top's whole sign-off run,
+flat timing and the checks that read that run have not been made.
 
 Stages
 ------
@@ -25,6 +25,11 @@ global route       09:12            41.1 min         49.3 min
 detailed route     10:28            76.4 min         56.1 min
 final report, GDS  10:39            10.1 min
 ECO pass 1         12:15            95 min
+ECO pass 2         14:48            83 min (again)
+ECO pass 3         15:54            65 min
+ECO pass 4         17:05            71 min
+ECO pass 5         18:07            61 min
+report, GDS        18:14            7 min
 =================  ===============  ===============  =================================
 
 The tree and the global route repeated the trial of run 037 (variant
@@ -108,7 +113,7 @@ After ECO pass 2
 
 The first ``make top-eco`` stopped during pass 2 when its session ended;
 pass 1's result was kept by its stamp, and ``make top-eco`` ran pass 2
-again from it (13:26 to 14:55 UTC, 89 min, 43,208 nets routed again). The
+again from it (13:25 to 14:48 UTC, 83 min, 43,208 nets routed again). The
 pass's own timing (``eco2/6_0_eco.log``) and ``breakdown.tcl`` on
 ``eco2/6_1_fill.odb``, against the same of the release's pass 2 (its results
 copied out of the build folder before this run):
@@ -182,3 +187,79 @@ hold cells                             5,081 / 453.2 um2    3,729 / 352.4 um2
 
 Utilization after pass 4 is 47.31%. Read at FF alone with the pass's
 extraction, no endpoint misses hold (worst +4.6 ps).
+
+After ECO pass 5
+----------------
+
+Pass 5 ran from 17:06 to 18:07 UTC (61 min), then the final report and the
+GDS to 18:14. ``make top-eco`` thus ended with every pass's stamp written.
+The last ``repair_design`` of the pass, on its placement estimates, found 11
+slew violations and inserted 5 buffers; the pass's routed timing then read:
+
+=====================================  ===================  ===================
+                                       release, pass 5      this run, pass 5
+=====================================  ===================  ===================
+before: setup, hold                    +12.8 ps, +3.1 ps    -0.9 ps, +4.6 ps
+after: setup (total)                   +11.6 ps (0.0)       +1.4 ps (0.0)
+after: hold (total)                    +3.3 ps (0.0)        +4.6 ps (0.0)
+after: max slew violations             0                    6
+cells (final, ``6_final.odb``)         41,931 / 5,760.5     40,612 / 5,667.0
+                                       um2                  um2
+hold cells                             5,085 / 453 um2      3,732 / 352.4 um2
+=====================================  ===================  ===================
+
+Timing sign-off of the rebuilt top
+----------------------------------
+
+``signoff run signoff/cva_top.toml --only timing -j 8 --out
+build/signoff/top-038-timing`` (18:30 to 18:34 UTC, signoff 1.6d) on
+``eco/6_final.*``; the whole run was not made:
+
+::
+
+    PASS  parasitics   3 of 3 items passed, 127 s
+    FAIL  electrical   7 of 13 items passed, 127 s
+            fail slew/func/SS: 6 pins over; worst wire35185/A 0.5604 ns (at most 0.32), wire35377/A 0.5426 ns (at most 0.32)
+    FAIL  slack        35 of 36 items passed, 127 s
+            fail setup/func/SS: -0.002482 ns (at least 0), wgt_valid to u_loader/word_count[10]$_SDFFE_PP0P_/D; 4 of 19124 endpoints miss, by 0.004546 ns in all
+    PASS  corners      11 of 11 items passed, 127 s
+    PASS  clocks       16 of 16 items passed, 241 s
+    PASS  constrained  19 of 19 items passed, 241 s
+    PASS  exceptions   3 of 3 items passed, 241 s
+    PASS  sdc          21 of 21 items passed, 241 s
+    figures: period_ns=0.88889 setup_slack_ns=-0.002482 hold_slack_ns=0.004582 ...
+
+Hold at FF is +4.6 ps (the release's +3.3 ps). Two misses stand:
+
+* Slew on six inputs of the broadcast's wire buffers, 321 to 560 ps at SS
+  against 320 ps (five of them also at TT and FF). Each is a two-pin net
+  from a ``BUFx12f`` or ``BUFx16f`` at x = 242 to 250 um to the next buffer
+  at x = 132 to 150 um, along y = 62 um (south tile row) or y = 315 um
+  (north tile row), 97 to 110 um apart, routed as 251 to 266 um of wire,
+  five of them on M2 and M3 alone (for example ``net35185``: 145.3 um of M2, 119.2 um of M3;
+  read from the routed wires of ``eco/6_1_fill.odb``; the sixth has 88.7 um
+  of M4). The ECO's own slew
+  repair reads placement estimates of such a net, which are short, so it
+  does not see them; pass 2 met the same kind of detour at the tile pins
+  (``u_tile_4/bc_data``) and buffered those, but its step looks at tile
+  inputs only.
+* Setup -2.5 ps at SS from ``wgt_valid`` into ``u_loader/word_count[10]``
+  and three more bits (-4.5 ps in all), every cell on the path already
+  SLVT; the pass's own timing read +1.4 ps, and the release's sign-off read
+  +10.1 ps on the same path into ``word_count[5]``.
+
+The project's checks on the same layout (18:30 to 18:38 UTC), each with
+``make``: ``cell-count-final`` fails, cva_top 40,612 standard cells, +33.2%
+over its planned 30,500 (the release +37.5%); ``floorplan-check-final``
+fails on the top's utilization alone, 47.3% (47.30% from the areas above,
+the release 47.36%), the other 14 items of the top and 11 of the tile pass;
+``vt-share-final`` passes (tile 21.6%, top 8.0%, all 19.6%);
+``keepout-check`` passes; ``scan-shift-final`` passes (every chain of both
+levels, 0 mismatches). Flat timing, ``tile-port-slack``,
+``clock-branches``, ``ir-spread`` and ``throughput-power`` read the top's
+whole sign-off run and have not been run on this layout.
+
+So the rebuilt top is not signed off, and release 1.0 stays the signed-off
+state. Its next step is a routed-slew repair of the broadcast's detoured
+nets and the 2.5 ps of setup, as a scripted ECO step after pass 5, then
+the whole sign-off run.

@@ -36,4 +36,4 @@ run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 035,cva_top,release (make signoff),10.1,0.0,3.3,0,0,5760.5,41931,"make signoff from a clean checkout of f1d6559 in 114 min, every flow stage taken from the build cache by its inputs sums; tile SIGNOFF PASS (28), top SIGNOFF PASS (30); flat timing passes; 13 of 15 steps pass, cell-count-final and floorplan-check-final fail on the top (open); --release tile PASS; hand-off views built and read back"
 036,cva_top,global route (trial),-59.7,,-53.9,,,,,"run 031 tree, global-route stage again with SLEW_MARGIN = 0 (variant g37): 142 slew violations and 197 buffers (744 with 20%), 482 setup endpoints repaired to -59.7 ps, 883 hold endpoints worst -53.9 ps at g_pair[0].u_low wd_in[162] (888, -64.6 ps with 20%): the slew margin is not the cause of the global route hold buffers; recorded in run 034"
 037,cva_top,global route (trial),-25.7,-235.7,,0,,5562.2,39593,"SRAM clock chains with their last buffer beside the pin (variant s38, from the base placement): at the global route 600 hold endpoints worst -38.4 ps TNS -2294 ps before repair (888, -64.6, -8899 in the base run), 861 hold buffers inserted (2142), 2950 hold cells and 39593 cells in all (4360 and 41027); cause found on the released top: each SRAM clock pin (25 fF) hung 52 to 68 um from its last buffer, 27 to 54 ps of wire at FF; utilization 47.25% and cells stay open"
-038,cva_top,ECO pass 1 of 5,-7.8,-58.7,-56.4,0,0,5629.6,40233,"top built again from its tree with the SRAM clock chains of run 037 (make top-eco from a775f68): tree and global route as the trial, detailed route 76 min to no violations, SRAM clock last nets 2.2 to 3.7 ps (27.0 to 53.6); after ECO pass 1 of 5 3431 hold cells (4738 at the same pass of the release); timing from the pass log; passes 2 to 5 and sign-off not yet run"
+038,cva_top,"ECO pass 5 of 5, timing sign-off",-2.5,-4.5,4.6,0,0,5667.0,40612,"top built again from its tree with the SRAM clock chains of run 037 (make top-eco from a775f68): tree and global route as the trial, detailed route 76 min to no violations, SRAM clock last nets 2.2 to 3.7 ps (27.0 to 53.6); five ECO passes; 3732 hold cells (5085 in the release); signoff --only timing: setup -2.5 ps at SS (wgt_valid to u_loader/word_count[10], 4 endpoints), hold +4.6 ps at FF, clocks pass, electrical fails on 6 broadcast wire-buffer inputs (321 to 560 ps against 320, 97 to 110 um nets routed 251 to 266 um, mostly on M2 and M3); cells +33.2% and utilization 47.3% stay open; whole sign-off not run"

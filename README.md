@@ -45,9 +45,12 @@ not hold for this netlist and floorplan. Commits after f1d6559 add the
 records of runs 034, 035, 037 and 038, their documents and the scripts
 that print their tables. Commit a775f68 also changes one input of the top's
 flow, the SRAM clock chains of its tree (`flow/sram_clocks.tcl`, run 037),
-so from that commit on the top's layout is built again from its tree; until
-that build has been signed off, every figure in this README is release
-1.0's (run 035) unless it names run 037 or 038.
+so from that commit on the top's layout is built again from its tree. That
+build has run through its five ECO passes (run 038) but is not signed off:
+its timing sign-off misses setup by 2.5 ps and the slew limit on six pins.
+Until it is signed off, every figure in this README is release 1.0's (run
+035) unless it names run 037 or 038, and the layout that `make top-eco`
+leaves in the build folder is run 038's, not the release's.
 
 The layouts are the tile of run 030 and the top of run 033 (run 031's base
 with five ECO passes from runs 031 to 033). SRAM timing rests on a
@@ -218,14 +221,22 @@ buffers guard SRAM inputs. With the chain ending beside the pin, a trial
 from the same placement inserts 861 hold buffers at the global route and
 reaches it with 39,593 cells (41,027 before) and 47.25% utilization
 (47.31%), so the change does not close either check by itself; the
-broadcast's 5,990 repeaters are the larger share. The top is being built
+broadcast's 5,990 repeaters are the larger share. The top was built
 again from its tree with the change (`make top-eco`, run 038): routed, its
 SRAM clock chains' last nets take 2.2 to 3.7 ps (27.0 to 53.6 ps in the
-released top), and after the first of its five ECO passes it has 40,233
-cells, 3,431 of them hold cells, and 47.28% utilization (41,547, 4,738 and
-47.34% at the release's first pass). Its passes 2 to 5, its sign-off run,
-flat timing and the project's checks have not run yet, so the released top
-of run 033 is still the one signed off. Known weaknesses: the thinnest margins are hold at FF on
+released top), and after its five ECO passes it has 40,612 cells (+33.2%
+over its plan, the release +37.5%), 3,732 of them hold cells (5,085), and
+47.30% utilization (47.36%), so both checks stay open. Its timing sign-off
+(`signoff run --only timing`, run 038) passes clocks, constraints, corners
+and hold (+4.6 ps at FF) but fails two checks: setup at SS by 2.5 ps from
+`wgt_valid` into `u_loader/word_count[10]` (4 endpoints), and slew on six
+inputs of the broadcast's wire buffers (up to 560 ps against 320 ps),
+whose 97 to 110 um nets along the tile rows routed 251 to 266 um, mostly on
+M2 and M3, where the ECO's slew repair reads short placement estimates. A
+routed-slew repair of those nets and the setup step remain to be scripted
+after pass 5; its whole sign-off run, flat timing and the checks that read
+that run have not been made, so the released top of run 033 is still the
+one signed off. Known weaknesses: the thinnest margins are hold at FF on
 `wgt_data[6]` (+3.3 ps, +0.6 ps flat) and port skew at FF (41.6 against
 44.4 ps); with the fast corner's integration SDC, which counts the port
 budgets from one reference register rather than from the mean clock
@@ -236,8 +247,9 @@ survivors that no port shows are listed in `doc/verification.rst`.
 CI (`.ci/run`, which installs what it uses and runs `make ci`) passed with
 an empty HOME on clean clones of commit b176419 (16 steps in 25.1 minutes),
 9d25c9c (26.3 minutes), 0b9d46c (30.2 minutes), 43816ac (28.1 minutes),
-the last change to the flow's inputs, and db3b189 (28.5 minutes), the last
-change to anything but this sentence.
+the last change to the flow's inputs, db3b189 (28.5 minutes) and e252e21
+(20.3 minutes); the commits after e252e21 change only `runs/`,
+`signoff/pending` and this README.
 
 ## Building
 
