@@ -247,8 +247,9 @@ survivors that no port shows are listed in `doc/verification.rst`.
 CI (`.ci/run`, which installs what it uses and runs `make ci`) passed with
 an empty HOME on clean clones of commit b176419 (16 steps in 25.1 minutes),
 9d25c9c (26.3 minutes), 0b9d46c (30.2 minutes), 43816ac (28.1 minutes),
-the last change to the flow's inputs, db3b189 (28.5 minutes) and e252e21
-(20.3 minutes); the commits after e252e21 change only `runs/`,
+the last change to the flow's inputs, db3b189 (28.5 minutes), e252e21
+(20.3 minutes) and 83d4b48 (19.6 minutes), the last change to anything but
+this sentence; the commits after e252e21 change only `runs/`,
 `signoff/pending` and this README.
 
 ## Building
