@@ -6,7 +6,7 @@ CASES := $(notdir $(patsubst %/regs.hex,%,$(wildcard tests/cases/*/regs.hex)))
 
 .PHONY: ci signoff model-test cases-check cases function-tile function-top early-tile early-top floorplan-check
 
-CI_STEPS := model-test cases-check route-usage-cases keepout-cases spef-merge-cases throughput-power-cases four-state function-top function-tile tile-gpl early-tile floorplan-check scan-shift-tile tile-abstract top-synth early-top
+CI_STEPS := model-test cases-check route-usage-cases keepout-cases spef-merge-cases throughput-power-cases handoff-cases four-state function-top function-tile tile-gpl early-tile floorplan-check scan-shift-tile tile-abstract top-synth early-top
 
 # each step runs even after a failure, and the closing line counts them
 ci:

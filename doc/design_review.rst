@@ -202,3 +202,50 @@ that the design as built carries and the run that covers it.
        unchanged. The gate's power saving while no weights stream was small
        (64 registers).
      - weights, workload; sign-off ``clocks`` (port skew) and hold at FF
+   * - R19
+     - The integration SDCs of release 1.0 counted each port budget from a
+       register that the view session picked near the mean clock arrival at
+       each corner alone, with no driver on the clock pins, while sign-off
+       counts it from the register that the sign-off SDC picks. The two sets
+       of files read different margins at the same pin. With the fast
+       corner's SDC, hold from ``wgt_data[6]`` read -4.1 ps flat and -8.1 ps
+       with the fast view, where sign-off read +3.3 ps, so an SoC run with
+       the delivered files would open with a violation at the macro's pins.
+     - high
+     - The hand-off reads the final top with the sign-off SDC, one corner a
+       session as sign-off does, to find the same register
+       (``scripts/handoff_reference.tcl``), and moves each port delay by
+       that register's arrival from the clock pin. The clock pins get the
+       views' 40 ps of slew instead of the data inputs' driver, whose delay
+       that arrival leaves out (specification, Port budgets).
+     - ``make handoff-compare`` over every port group in func and shift at
+       SS, TT and FF, flat and with the views (runs 041 and 042)
+   * - R20
+     - The macro's timing views carried no OCV on their delay arcs, because
+       ``write_timing_model`` leaves the derates out and only the check arcs
+       were timed again with them. Hold at the outputs read 8.5 to 12.1 ps
+       kinder with the fast view than flat at FF (``cfg_hrdata`` most), and
+       the notes sent the SoC to the netlist for ``cfg_hrdata``.
+     - medium
+     - Each output's clock-to-output table is scaled by the cell derate and
+       moved to the derated path at no load, late on the slow and typical
+       views' latest paths and early on the fast view's earliest
+       (``scripts/handoff_delays.py``). The tile's views, which the top's
+       flow reads, keep the old form until the top is built again.
+     - ``make handoff-compare``, hold to every output at FF no kinder with
+       the view (runs 041 and 042)
+   * - R21
+     - Each input check of the macro's views was one value, setup timed at
+       the 170 ps that the view allows and hold at 10 ps. Once the
+       reference of R19 was corrected, setup from ``wgt_valid`` and
+       ``wgt_data`` at SS read -16.6 and -20.2 ps with the slow view on
+       run 039's top, where flat timing read +7.2 and +16.3 ps, and hold at
+       FF read up to 8.9 ps kinder with the fast view on the AHB inputs.
+     - high
+     - Setup is a table of the slew at the pin from 5 to 170 ps, and hold
+       one value timed at 1 ps. The remaining hold kindness, at most
+       8.7 ps on the AHB inputs, comes from the long input wires behind
+       those pins, whose delay the view times from an ideal ramp where
+       flat timing puts more of it in the port's driver.
+     - ``make handoff-compare`` (run 042), which lists each group that
+       still reads kinder with its size

@@ -650,6 +650,28 @@ times. flow, the default, serves the implementation. It leaves scan_en and
 test_mode free, so that repair sees the scan and reset-bypass paths, and gives
 the paths from them what the shift period allows.
 
+Port budgets
+------------
+
+A port budget (interface document, Ports) counts from the clock arrival at
+the register nearest the mean arrival of the port's clock over all its
+registers, measured at each corner alone. The SDCs take that register as
+the reference pin of every port delay of the clock, at its late arrival for
+max delays and its early arrival for min delays, so a budget moves with the
+tree and not with one branch. Once the tree is built the register is picked
+again on the extracted layout, one corner a session, as sign-off picks it.
+
+A timing view has no registers, only its clock pin, so the integration SDCs
+of the hand-off count the same budgets from the same register: each port
+delay is moved by that register's arrival from the clock pin at the corner,
+added to input delays and subtracted from output delays, and the clock pins
+get the views' 40 ps of slew instead of the data inputs' driver. An SoC run
+with the hand-off then reads the margin that the macro's sign-off reads at
+each pin, within the views' own error, provided that the SoC clocks its
+registers on the macro's ports at the macro's clock pin arrival plus that
+register's arrival. The arrivals and registers of each corner are given in
+the integration notes.
+
 Exceptions
 ----------
 
@@ -1048,36 +1070,137 @@ estimates cannot see: each signal input whose routed slew at SS exceeds
 driver and itself, each buffer whose own output exceeds 288 ps is replaced
 by a BUFx6f, and the nets the pass changes are routed on M4 to M7, where
 the resistance is 20 ohm a micron or less against 36 to 46 on M2 and M3.
-It sizes no cell for setup: on the last setup path (``wgt_valid`` into the
-loader's word counter, every cell SLVT), sizing any cell up read worse on
-the extraction (run 039); the margin of +5.0 ps at SS came from the full
-re-route of the pass (run 039).
+On each path under 10 ps at SS, a net whose wire takes more than 20 ps is
+made again under a new name with the same pins, so that the global router
+routes it again on M4 to M7, and hold is repaired to 10 ps. It sizes no cell
+for setup: on the last setup path (``wgt_valid`` into the loader's word
+counter, every cell SLVT), sizing any cell up read worse on the extraction
+(run 039). The path's two wires moved from M2 to M5 onto M4 to M6 and take
+27.7 and 14.3 ps instead of 47.4 and 27.1 ps, and the top's setup margin at
+SS is +13.6 ps (run 041).
 
 Planned size
 ------------
 
-The estimate of about 215,000 cells predates synthesis. The planned size is
-that of the trial synthesis and placement: 29,300 standard cells in a tile
-and 30,500 in the top as placed, taps and fill left out, or 264,900 for the
-macro with its eight tiles (runs 001, 006, 027 and 029). COLUMNS = 2 is the
-only value that meets both the throughput and the width of one weight bank
+The estimate of about 215,000 cells predates synthesis. A tile is planned at
+29,300 standard cells as placed, taps and fill left out, the size of its
+trial synthesis and placement (runs 001 and 027). The top is planned at
+29,700, derived below from its netlist and the floorplan, which makes
+264,100 for the macro with its eight tiles. COLUMNS = 2 is the only value
+that meets both the throughput and the width of one weight bank
 (Distribution over the tiles), so the plan stands 23% above the estimate.
-The clock trees, hold repair and timing repair may add up to 10% at each
-level, and ``make cell-count-final`` measures the final levels against the
-plan. Hold buffers beyond that are a defect of the tree or the chains.
+``make cell-count-final`` measures the final levels against the plan. Hold
+repair, timing repair and, in the tile, the clock tree may add up to 10% at
+each level. Hold buffers beyond that are a defect of the tree or the chains.
 
-The top's plan does not hold (run 034). Its trial placements (runs 012
-and 017) were made with tile views that set no slew limit at the tile
-pins; with the final views the placement's repair inserts 9,871 buffers,
-5,990 of them on the broadcast's 1,024 bits, which reach four tiles each
-across about 250 um of the die. Repair at the library's slew limits, with
-no margin, still inserts 7,789, so that the placed top with its clock tree
-alone comes to about 33,800 cells against the 33,550 that the plan and its
-10% allow. The final top has 41,931 cells (5,085 of them hold buffers) and
-5,760.5 um2 of standard cells, where 47% utilization allows 5,106.5 um2.
-Both stay open until a run from placement cuts the hold and later repair
-of the tree and the global route and the plan counts the broadcast's
-repeaters.
+.. list-table::
+   :header-rows: 1
+   :widths: 60 15 25
+
+   * - Part of the top
+     - Cells
+     - Source
+   * - synthesized netlist (``1_2_yosys.v``)
+     - 25,465
+     - run 031
+   * - floorplan stage (63 tie cells added, 4 cells removed)
+     - +59
+     - run 031
+   * - synthesis buffers that placement removes before its repair
+     - -1,579
+     - run 031
+   * - port buffers, one on each used input (280) and output (166)
+     - +446
+     - run 031
+   * - broadcast repeaters
+     - +3,090
+     - derived
+   * - weight write repeaters
+     - +628
+     - derived
+   * - ps repeaters
+     - +162
+     - derived
+   * - clock tree
+     - +1,399
+     - run 039
+   * - sum, rounded to 29,700
+     - 29,670
+     -
+
+Scan stitching replaces the tie on each of the 40 ``scan_out`` ports with a
+buffer, so it adds no cell. The netlist rows are counted on the base run's
+synthesis, floorplan and placement (run 031), which the final top is built
+on.
+
+The repeater is BUFx12f, as in ECO pass 6. Its reach is the longest wire
+that it drives within the slew limit at SS, read by OpenSTA on a distributed
+RC line with 320 ps at the repeater's input. The limit is 320 ps at a cell
+input (the SS library's default), 200 ps at a tile input (the tile views) and
+227 ps at an SRAM input (the SRAM model). Each class of net takes the
+resistance and capacitance of each layer from the platform's ``setRC.tcl``
+(M2 46.2 ohm/um and 0.185 fF/um, M3 36.3 and 0.154, M4 20.3 and 0.189, M5
+19.3 and 0.172, M6 11.9 and 0.176, M7 12.5 and 0.147), weighted by its
+routed wire on each layer in run 039's final top. A net takes one repeater
+for every reach of its length on the floorplan, the shorter reach counted.
+The tile's own output drives the first stretch of a ps net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 9 17 25 17 16
+
+   * - Class
+     - Nets
+     - Length (um)
+     - Routed layers (run 039)
+     - Reach (um)
+     - Repeaters
+   * - broadcast
+     - 1,030
+     - 507.7
+     - M3 37%, M6 22%, M5 17%, M2 13%, M4 11%, M7 1% (27.4 ohm/um,
+       0.169 fF/um)
+     - 228.2 (185.0 to a tile pin)
+     - 3 a net, 3,090
+   * - weight write data
+     - 128
+     - 762.6 to 918.0
+     - M2 34%, M6 30%, M3 18%, M5 9%, M4 8%, M7 2% (29.4 ohm/um,
+       0.175 fF/um)
+     - 216.4 (195.6 to an SRAM pin)
+     - 4 or 5 a net, 628
+   * - ps
+     - 216
+     - 177.7 to 330.0
+     - M6 42%, M5 20%, M2 17%, M4 12%, M3 8%, M7 1% (22.3 ohm/um,
+       0.176 fF/um)
+     - 249.0 (190.7 from the tile's output)
+     - 0 or 1 a net, 162
+
+A broadcast net reaches the same pin of two neighbouring tiles in each row
+(the 512 data bits and three flags of each copy). It crosses the spine
+between the pin rows (258.9 um) and runs one tile pitch (124.4 um) along
+each row, 507.7 um in all. Three repeaters serve it, one beside its register
+driving both halves of the crossing and one where the crossing meets each
+row. Each bit of the weight write data reaches the same pin of all eight
+banks, which stand in four columns across 373.3 um and two rows, the bit's
+pins in the two rows 98 to 172 um apart. The ps nets (``ps_valid`` and
+26 bits of ``ps_data`` from each tile) run from the tile's pins to the share
+adder, taken at the centre of the spine (248.8, 188.7 um). Those of tiles 1
+and 5 lie within the tile's own reach.
+
+The clock tree is counted on run 039's final top. It comprises every buffer
+and inverter on the clk and hclk networks: 1,174 from the tree builder with
+its dummy loads, 87 in the SRAM clock chains, 87 from leaf and gate
+balancing, 34 from the ECO passes' clock edits and 17 repair buffers. Hold
+buffers are not planned. They follow from the tree's skew and the SRAMs'
+hold, and the final top has 3,732 of them. The figures come from
+``openroad -python -exit scripts/size/top_plan.py`` with ``TOP_DATABASE``
+naming run 039's final top.
+
+The final top of run 039 has 40,620 cells, 36.8% over the plan. Besides its
+hold buffers, the flow's repair put 6,589 repeaters on the broadcast and
+1,451 on the weight write data, against the 3,090 and 628 planned.
 
 RTL freeze
 ----------
@@ -1192,3 +1315,539 @@ The chain rules are:
 - A chain holds flops of one clock only, and hclk flops form separate chains.
 - A chain does not end on the first stage of a synchronizer, to avoid shifting
   out a value that may be metastable without a stage to resolve it.
+
+
+Sign-off
+========
+
+The machine's ``signoff`` command is the project's sign-off, and a level is
+signed off only when its whole sign-off run reads SIGNOFF PASS. The
+project's own checks measure what that command does not, on the same final
+layouts, and a check that fails stays open in ``signoff/pending``.
+
+The top is built by the flow of commit 72db1e0 and later. The SRAM clock
+chains of its tree end beside each SRAM's clock pin (``flow/sram_clocks.tcl``,
+run 037), and its post-route ECO has six passes (runs 038 and 039), the sixth
+of which (``flow/cva_top/eco_routed.tcl``) repairs slew on routed wires. Its
+whole sign-off run (run 039, ``make top-signoff``) reads SIGNOFF PASS with 30
+checks passing: setup +4.95 ps at SS, hold +4.58 ps at FF, no slew pin over
+its limit. The tile is that of run 030. Run 040 (``runs/040-signoff.rst``) is
+one ``make signoff`` from a clean checkout of 72db1e0, started at 00:54 UTC
+and finished in 91 minutes, which took every flow stage from the build cache
+by its inputs' sums. In it both levels read SIGNOFF PASS (the tile 28 checks,
+the top 30), flat timing of both final netlists meets setup and hold at SS
+and FF in both modes, and 13 of its 15 steps pass.
+
+The macro is not signed off as a whole. Two of the project's own checks fail
+on the top and stay open in ``signoff/pending``. These are its size (40,620
+standard cells, 33.2% over its planned 30,500 against 10%) and its
+utilization (47.3% against 46% plus one point). Run 034
+(``runs/034-top-size.rst``) counts where the cells come from and made three
+attempts. Run 037 found and fixed the SRAM clock chains' long last nets, the
+main cause of the global route's hold buffers, and the top built again with
+that fix (runs 038 and 039) has 3,732 hold cells where release 1.0 had 5,085,
+but both figures stay over their bars. The figures in this chapter are those
+of runs 039 and 040 unless they name another run.
+
+Make targets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - Function
+   * - ``make ci``
+     - the test command, which ``.ci/run`` runs in CI: model self-test, case
+       check, the cases of the route-usage, keep-out, throughput and
+       SPEF-merge scripts, four-state check, ``signoff --only
+       lock,design,bench,coverage,mutants`` at both levels, the tile through
+       global placement with its early sign-off check, floorplan check and
+       scan shift, the tile views, the top's synthesis and its early check
+   * - ``make signoff``
+     - every level from its sources to GDS, the top's ECO, the whole
+       sign-off run of each level, flat timing and the project's own checks
+       on the final layouts
+   * - ``make model-test``, ``make cases``
+     - reference model self-test, regenerate ``tests/cases/``
+   * - ``make tile-synth`` ... ``tile-place``, ``tile-cts``, ``tile-grt``,
+       ``tile-route``, ``tile-final``, ``tile-views``, ``tile-signoff``
+     - tile flow stages, its timing views from the routed tile, one corner a
+       session, and its sign-off run
+   * - ``make top-synth`` ... ``top-place``, ``top-cts``, ``top-grt``,
+       ``top-route``, ``top-final``, ``top-signoff``
+     - top flow stages and its sign-off run
+   * - ``make top-eco1`` ... ``top-eco5``, ``top-eco``
+     - the post-route ECO of the top in six passes, each on the routed and
+       extracted top of the one before: five of ``flow/cva_top/eco.tcl`` in
+       the flow variants ``eco1`` to ``eco4`` and ``eco``, then pass 6
+       (``flow/cva_top/eco_routed.tcl``, variant ``eco6``), which puts a
+       repeater halfway along each net whose routed slew at SS is over 288
+       ps, sizes up a buffer whose own output is, routes the changed nets on
+       M4 to M7 and routes the top again; pass 1 moves port-register leaves
+       (``flow/port_clocks.tcl``); passes 2 to 5 buffer register clock pins
+       and tile inputs whose slew is high; passes 3 to 5 bypass single-load
+       clock buffers and step clock-buffer Vt above port registers on the
+       extracted wires (``flow/port_clock_sizing.tcl``); from pass 4, the
+       nets a pass changes are timed on their estimates merged into the
+       extraction (``flow/spef_merge.py``), late port-register leaves get a
+       branch buffer of their own (``flow/port_branches.tcl``), input ports
+       over their slew get a buffer, and the cells of paths short of hold
+       are sized for hold and setup together; each of the five swaps Vt for
+       setup, repairs slew and hold and routes again from the guides. The
+       final database and GDS of ``eco6`` are what the top's sign-off run
+       and the checks read
+   * - ``make flat-timing``
+     - both levels' final netlists and parasitics in sta, setup and hold at
+       SS and FF in both modes
+   * - ``make floorplan-check``, ``floorplan-check-top``,
+       ``floorplan-check-final``
+     - floorplan, pin, keep-out and scan targets on the placed or final
+       levels
+   * - ``make four-state``, ``scan-shift-final``, ``vt-share-final``,
+       ``cell-count-final``, ``keepout-check``, ``route-usage``
+     - the project's own checks of what sign-off does not measure
+   * - ``make pictures``
+     - the layout pictures ``runs/top-routed.png``, ``runs/tile-routed.png``
+       and ``runs/top-small.png`` from the final GDS
+       (``scripts/layout_picture.py``)
+   * - ``make ir-spread``
+     - the top's static IR drop with each tile's power at one node, as
+       sign-off puts it, and spread over the tile's M6 pins
+       (``scripts/ir_spread.tcl``), the spread drop held to 1.5%
+   * - ``make throughput-power``
+     - cycles per block of the workload on RTL, on each gate-level netlist
+       and in the power run, and the power of each level and of the macro,
+       from the sign-off runs of both levels
+       (``scripts/throughput_power.py``)
+   * - ``make clock-branches``
+     - each clock-gate branch's mean latency at SS and FF and the spread
+       between branches, on both final levels
+       (``scripts/clock_branches.tcl``)
+   * - ``make tile-port-slack``
+     - the slack through each tile copy's port groups, read with the tile's
+       views and flat, at SS and FF in both modes
+       (``scripts/tile_port_slack.tcl``)
+   * - ``make handoff``
+     - the hand-off views of the top from the final databases into
+       ``build/handoff/``: GDS, LEF, Liberty at SS, TT and FF, netlists,
+       SPEF, integration SDCs, their read-back checks, a comparison with
+       flat timing and a manifest (``flow/handoff.mk``); ``make
+       handoff-check-cases`` shows each read-back failing on a damaged copy
+   * - ``scripts/signoff_summary.py TILE_REPORT TOP_REPORT``
+     - the table of every sign-off check of both levels, from their
+       ``report.json``
+   * - ``scripts/port_slack_table.py [FOLDER]``
+     - the tables of slack through the tile ports with the views and flat,
+       from ``make tile-port-slack``
+   * - ``scripts/size/*.tcl``
+     - the top's cells by origin, its repair buffers by the net they repair,
+       placement-repair trials, surplus hold buffers and SRAM clock leads
+       (run 034), hold buffers by the endpoint they protect and the SRAM
+       clock chains' last nets on a sign-off run's layout (run 037); each
+       file says how it is run
+
+A flow stage is run again when the content of its inputs changes, not their
+dates, because each tracked result keeps a stamp of its inputs' sums
+(``flow/stamps.sh``). Build output goes to ``build/``, which is not
+committed.
+
+Check results
+-------------
+
+Every check of both levels in run 040's whole sign-off runs (``make
+signoff`` from a clean checkout of 72db1e0) is listed below with its status,
+items passed and figures, as ``scripts/signoff_summary.py`` prints them from
+the reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Check
+     - cva_tile
+     - cva_top
+   * - lock
+     - PASS, 2 of 2
+     - PASS, 2 of 2
+   * - design
+     - PASS, 14 of 14
+     - PASS, 14 of 14
+   * - bench
+     - PASS, 15 of 15: 128 cycles a block
+     - PASS, 16 of 16: 128 cycles a block
+   * - coverage
+     - PASS, 3 of 3: lines 100%, branches 100%
+     - PASS, 3 of 3: lines 99.3%, branches 97.8%
+   * - mutants
+     - PASS, 2 of 2: 96.7%, control 85%
+     - PASS, 2 of 2: 96.7%, control 95%
+   * - gatesim
+     - PASS, 24 of 24
+     - PASS, 24 of 24
+   * - size
+     - PASS, 2 of 2: 30,014 cells after synthesis
+     - PASS, 2 of 2: 25,465 cells after synthesis
+   * - equiv
+     - PASS, 5 of 5
+     - PASS, 6 of 6
+   * - rtl
+     - PASS, 5 of 5
+     - PASS, 6 of 6
+   * - structure
+     - PASS, 6 of 6
+     - PASS, 7 of 7
+   * - crossings
+     - PASS, 2 of 2: 0 crossings
+     - PASS, 6 of 6: 287 crossings
+   * - frozen
+     - N/A
+     - N/A
+   * - placement
+     - PASS, 4 of 4: 29,932 cells, 58.7%
+     - PASS, 4 of 4: 40,620 cells, 47.3%
+   * - macros
+     - N/A
+     - PASS, 15 of 15
+   * - grid
+     - PASS, 7 of 7
+     - PASS, 7 of 7
+   * - routing
+     - PASS, 6 of 6: 0 router violations
+     - PASS, 6 of 6: 0 router violations
+   * - antenna
+     - N/A
+     - N/A
+   * - power
+     - PASS, 3 of 3: 18.5 mW
+     - PASS, 4 of 4: 303.4 mW
+   * - ir
+     - PASS, 2 of 2: 0.152%
+     - PASS, 2 of 2: 1.125%
+   * - drc
+     - PASS, 3 of 3: 0 violations
+     - PASS, 3 of 3: 0 violations
+   * - lvs
+     - PASS, 7 of 7
+     - PASS, 7 of 7
+   * - corners
+     - PASS, 11 of 11
+     - PASS, 11 of 11
+   * - parasitics
+     - PASS, 3 of 3
+     - PASS, 3 of 3
+   * - slack
+     - PASS, 30 of 30: setup SS 23.9 ps, hold SS 17.3 ps, TT 16.3 ps, FF
+       8.85 ps
+     - PASS, 36 of 36: setup SS 4.95 ps, hold SS 15.2 ps, TT 11.3 ps, FF
+       4.58 ps
+   * - clocks
+     - PASS, 10 of 10: skew 24.6 ps, port skew 13.6 ps, slew 24.7 ps
+     - PASS, 16 of 16: skew 167.5 ps, port skew 40.7 ps, slew 38.9 ps
+   * - electrical
+     - PASS, 13 of 13
+     - PASS, 13 of 13
+   * - sdc
+     - PASS, 20 of 20
+     - PASS, 21 of 21
+   * - constrained
+     - PASS, 19 of 19: 10,652 endpoints
+     - PASS, 19 of 19: 38,659 endpoints
+   * - exceptions
+     - PASS, 3 of 3: 4 exceptions, 0 endpoints covered
+     - PASS, 3 of 3: 10 exceptions, 10,938 endpoints covered
+   * - rebuilt
+     - N/A
+     - N/A
+   * - levels
+     - N/A
+     - PASS, 1 of 1
+   * - goals
+     - PASS, 1 of 1
+     - PASS, 2 of 2
+   * - faults
+     - N/A
+     - N/A
+   * - record
+     - PASS, 15 of 15
+     - PASS, 16 of 16
+
+The project's own checks on the same layouts (run 040's ``make signoff``)
+are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Check
+     - Result
+     - Figures
+   * - ``throughput-power``
+     - pass
+     - 128.00 cycles a block everywhere; power as in the power check above
+   * - ``flat-timing``
+     - pass
+     - setup +5.2 ps at SS, hold +3.6 ps at FF, both modes
+   * - ``tile-port-slack``
+     - ran
+     - tables in the next section
+   * - ``clock-branches``
+     - ran
+     - tile branch means 241.7 to 262.9 ps at SS (spread 21.2 ps); top 594.1
+       to 690.9 ps (spread 96.8 ps; release 1.0 85.5 ps)
+   * - ``four-state``
+     - pass
+     - 60 items known in every sample
+   * - ``scan-shift-final``
+     - pass
+     - every chain of both levels, no mismatch
+   * - ``vt-share-final``
+     - pass
+     - 21.6%, 8.0%, 19.6%
+   * - ``cell-count-final``
+     - fail
+     - top 40,620, +33.2% over 30,500 (open, runs 034 and 039); tile +2.2%
+   * - ``floorplan-check-final``
+     - fail
+     - top utilization 47.3% (open, runs 034 and 039); every other item of
+       both levels passes
+   * - ``route-usage``
+     - pass
+     - global-route usage around the keep-out (``runs/top-congestion.png``)
+   * - ``keepout-check``
+     - pass
+     - no cell, no M1-M4 shape inside
+   * - ``ir-spread``
+     - pass
+     - 1.091% / 0.771% VDD, 1.072% / 0.730% VSS (point / spread)
+
+One tile abstract for every copy
+--------------------------------
+
+The same LEF and Liberty views serve all eight tiles, the mirrored north row
+(MX) included. The tables give the slack through each port group, worst over
+the tiles of each orientation, as the top's sign-off reads it with the views
+and as flat timing of both netlists reads it (``make tile-port-slack`` of run
+040, tables by ``scripts/port_slack_table.py``). Groups with no timed path
+are left out.
+
+.. list-table:: func, SS (ps, views / flat)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Group
+     - Setup R0
+     - Setup MX
+     - Hold R0
+     - Hold MX
+   * - bc
+     - 26.8 / 62.1
+     - 53.6 / 64.3
+     - 113.1 / 112.7
+     - 115.9 / 122.8
+   * - wt_data
+     - 324.2 / 371.8
+     - 377.2 / 404.0
+     - 46.7 / 37.5
+     - 119.8 / 119.1
+   * - rst
+     - 236.8 / 267.1
+     - 95.6 / 107.6
+     - 145.2 / 160.1
+     - 364.8 / 374.3
+   * - ps
+     - 352.6 / 335.5
+     - 194.6 / 198.7
+     - 51.8 / 25.7
+     - 77.1 / 58.7
+   * - scan_in
+     - 185.5 / 224.0
+     - 103.3 / 125.0
+     - 90.9 / 95.4
+     - 200.9 / 207.7
+   * - scan_out
+     - 393.4 / 373.4
+     - 162.8 / 138.6
+     - 159.4 / 166.4
+     - 369.3 / 361.8
+
+.. list-table:: func, FF (ps, views / flat)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Group
+     - Setup R0
+     - Setup MX
+     - Hold R0
+     - Hold MX
+   * - bc
+     - 339.8 / 359.9
+     - 346.0 / 354.5
+     - 61.6 / 57.9
+     - 81.3 / 82.2
+   * - wt_data
+     - 438.8 / 461.6
+     - 475.6 / 488.6
+     - 70.3 / 65.9
+     - 142.4 / 142.8
+   * - rst
+     - 519.8 / 539.3
+     - 393.6 / 402.1
+     - 35.8 / 43.4
+     - 194.4 / 199.7
+   * - ps
+     - 556.4 / 543.8
+     - 467.5 / 463.2
+     - 24.7 / 18.3
+     - 27.0 / 21.2
+   * - scan_in
+     - 394.4 / 422.8
+     - 278.5 / 296.0
+     - 34.2 / 36.1
+     - 139.4 / 142.5
+   * - scan_out
+     - 497.8 / 463.9
+     - 329.6 / 291.8
+     - 92.6 / 105.9
+     - 220.2 / 233.8
+
+.. list-table:: shift, SS (ps, views / flat)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Group
+     - Setup R0
+     - Setup MX
+     - Hold R0
+     - Hold MX
+   * - bc
+     - 9137.9 / 9173.2
+     - 9164.7 / 9175.4
+     - 113.1 / 112.7
+     - 115.9 / 122.8
+   * - wt_data
+     - 9435.3 / 9482.9
+     - 9488.3 / 9515.1
+     - 46.7 / 37.5
+     - 119.8 / 119.1
+   * - rst
+     - 9719.4 / 8766.2
+     - 9587.7 / 8630.5
+     - \- / -
+     - \- / -
+   * - ps
+     - 9463.7 / 9446.6
+     - 9305.7 / 9309.8
+     - 51.8 / 25.7
+     - 77.1 / 58.7
+   * - scan_in
+     - 7474.4 / 7512.9
+     - 7392.2 / 7413.9
+     - 90.9 / 95.4
+     - 200.9 / 207.7
+   * - scan_out
+     - 7682.3 / 7662.3
+     - 7451.7 / 7427.5
+     - 159.4 / 166.4
+     - 369.3 / 361.8
+
+.. list-table:: shift, FF (ps, views / flat)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Group
+     - Setup R0
+     - Setup MX
+     - Hold R0
+     - Hold MX
+   * - bc
+     - 9450.9 / 9471.0
+     - 9457.1 / 9465.7
+     - 61.6 / 57.9
+     - 81.3 / 82.2
+   * - wt_data
+     - 9549.9 / 9572.7
+     - 9586.7 / 9599.7
+     - 70.3 / 65.9
+     - 142.4 / 142.8
+   * - rst
+     - 9841.9 / 9246.4
+     - 9740.0 / 9147.8
+     - \- / -
+     - \- / -
+   * - ps
+     - 9667.5 / 9654.9
+     - 9578.6 / 9574.3
+     - 24.7 / 18.3
+     - 27.0 / 21.2
+   * - scan_in
+     - 7683.3 / 7711.7
+     - 7567.4 / 7584.9
+     - 34.2 / 36.1
+     - 139.4 / 142.5
+   * - scan_out
+     - 7786.7 / 7752.8
+     - 7618.5 / 7580.7
+     - 92.6 / 105.9
+     - 220.2 / 233.8
+
+In func mode the views read setup into the tiles 8.5 to 47.6 ps pessimistic,
+because their input checks are timed at the 200 ps slew they allow. The
+tiles' outputs read up to 24.2 ps optimistic for setup at SS and 37.8 ps at
+FF, because their clock-to-output arcs carry no OCV derate and a view holds
+only the latest arc at SS and the earliest at FF. Hold at the partial-sum
+outputs (``ps``) reads up to 26.1 ps optimistic at SS and 6.4 ps at FF, where
+flat timing still reads +18.3 ps. In shift mode the tile reset reads up to
+957.2 ps optimistic, since the views are written with ``test_mode`` at 0 and
+leave out the test-mode reset bypass, a shift-period path with more than 8.5
+ns to spare. ``runs/035-release.rst`` gives each case for release 1.0.
+
+Open items
+----------
+
+The top's cell count and utilization stay open (``signoff/pending``, runs
+034 and 037 to 039). The cause of most of the global route's hold buffers
+was found in run 037, where every SRAM's clock pin, 25 fF, hung 52 to 68 um
+of wire from the last buffer of its clock chain. With the chain ending beside
+the pin the top was built again from its tree (run 038). It had 3,732 hold
+cells where release 1.0 had 5,085, but 40,612 cells after five ECO passes and
+47.30% utilization, so both checks stay open. The broadcast's repeaters
+(5,990 in release 1.0) are the larger share.
+
+The timing sign-off of run 038's top missed setup by 2.5 ps and the slew
+limit on six pins, which a sixth, routed ECO pass closed (run 039,
+``runs/039-top-eco-pass6.rst``). The pass puts a repeater halfway along each
+net whose routed slew at SS is over 288 ps and a larger buffer on
+``cfg_hreadyout``, routes the changed nets on M4 to M7 and routes the whole
+top again.
+
+The top's setup margin of +4.95 ps at SS came from that re-route, which
+moved the wires around the ``wgt_valid`` path, not from the pass's step meant
+for it. Moving the path's cells did not make the global router route the
+path's two wires again, and they kept M2 and M3 and M4 and M5 (run 039), so
+the step needs a change the router sees. Sizing the path's cells up read
+worse in every trial.
+
+The thinnest hold is +4.6 ps at FF on a scan input of ``u_output`` in
+sign-off and +3.6 ps at FF inside ``u_tile_3`` in flat timing. Port skew
+reads 40.7 ps against 44.4 ps. With the fast corner's integration SDC, hold
+from ``wgt_data`` read -4.1 ps flat on release 1.0's hand-off (run 035),
+which has not been built again for run 039's top. Mutant survivors that no
+port shows are listed in ``doc/verification.rst``.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit f1d6559 (tag v1.0), judged by run 035
+(``runs/035-release.rst``). That run is one ``make signoff`` from a clean
+checkout of the commit, started at 02:08 UTC and finished in 114 minutes. In
+it both levels read SIGNOFF PASS (the tile 28 checks, the top 30), ``signoff
+run --release`` read SIGNOFF PASS at both levels, flat timing met setup and
+hold at SS and FF in both modes, and the same two own checks failed on the
+top (41,931 cells, +37.5%, and 47.4%). Its layouts are the tile of run 030
+and the top of run 033. The hand-off views described in
+``doc/integration.rst`` are those of release 1.0 (``make handoff``, run
+035), and they have not been built again from run 039's top. SRAM timing
+rests on a typical-only model and the top's sign-off times the tiles through
+their Liberty views, so both are estimates where they enter.

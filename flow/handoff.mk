@@ -25,7 +25,7 @@ HANDOFF_PORT_PATHS = max from vin_valid max from vin_data* max from wgt_valid ma
 	min from vin_valid min from vin_data* min from wgt_data* min from vout_ready \
 	min to vin_ready min to vout_data* min from cfg_hwdata* min to cfg_hrdata*
 
-.PHONY: handoff handoff-views handoff-check handoff-compare handoff-manifest handoff-check-cases
+.PHONY: handoff handoff-views handoff-check handoff-compare handoff-manifest handoff-check-cases handoff-cases
 
 handoff:
 	@start=$$(date +%s); \
@@ -58,17 +58,27 @@ handoff-views:
 	openroad -exit -no_splash -threads $(HANDOFF_THREADS) $(PROJECT_ROOT)/scripts/handoff_lef.tcl \
 		> $(HANDOFF_WORK)/lef.log 2>&1
 
-# timing views, one corner a session, from the top's SDC without its driver
+# reference registers, the top's sign-off SDC read in a session a corner
+	for corner in $(HANDOFF_CORNERS); do \
+		CORNER_NAME=$$corner FLOW_HOME=$(FLOW_HOME) DATABASE=$(TOP_FINAL).odb SPEF=$(HANDOFF_WORK)/cva_top.spef \
+		SDC=$(PROJECT_ROOT)/constraints/cva_top.sdc TILE_VIEWS=$(TILE_VIEWS) REFERENCE=$(HANDOFF_WORK)/reference_$$corner.txt \
+		openroad -exit -no_splash -threads $(HANDOFF_THREADS) $(PROJECT_ROOT)/scripts/handoff_reference.tcl \
+			> $(HANDOFF_WORK)/reference_$$corner.log 2>&1 || exit 1; \
+	done
+
+# timing views, one corner a session (the three side by side), from the top's
+# SDC without its driver
 	grep -v '^set_driving_cell ' $(PROJECT_ROOT)/constraints/cva_top.sdc > $(HANDOFF_WORK)/cva_top_views.sdc
 	! grep -q set_driving_cell $(HANDOFF_WORK)/cva_top_views.sdc
 	test $$(( $$(wc -l < $(PROJECT_ROOT)/constraints/cva_top.sdc) - $$(wc -l < $(HANDOFF_WORK)/cva_top_views.sdc) )) -eq 1
-	for corner in $(HANDOFF_CORNERS); do \
+	pids=; for corner in $(HANDOFF_CORNERS); do \
 		CORNER_NAME=$$corner FLOW_HOME=$(FLOW_HOME) DATABASE=$(TOP_FINAL).odb SPEF=$(HANDOFF_WORK)/cva_top.spef \
 		SDC=$(HANDOFF_WORK)/cva_top_views.sdc TILE_VIEWS=$(TILE_VIEWS) OUT=$(HANDOFF)/cva_top_$$corner.lib \
-		ARRIVAL=$(HANDOFF_WORK)/arrival_$$corner.txt ARCS=$(HANDOFF_WORK)/arcs_$$corner.txt \
+		REFERENCE=$(HANDOFF_WORK)/reference_$$corner.txt ARRIVAL=$(HANDOFF_WORK)/arrival_$$corner.txt \
+		ARCS=$(HANDOFF_WORK)/arcs_$$corner.txt \
 		openroad -exit -no_splash -threads $(HANDOFF_THREADS) $(PROJECT_ROOT)/scripts/handoff_liberty.tcl \
-			> $(HANDOFF_WORK)/liberty_$$corner.log 2>&1 || exit 1; \
-	done
+			> $(HANDOFF_WORK)/liberty_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || exit 1; done
 
 # integration constraints by mode and corner
 	for corner in $(HANDOFF_CORNERS); do for mode in func shift; do \
@@ -101,19 +111,25 @@ handoff-check:
 	done; \
 	test $$failed -eq 0
 
-# the views' port paths against flat timing of both netlists
+# every port against flat timing of both netlists, a corner and mode a session
+HANDOFF_PAIRS = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,func shift,$(corner)_$(mode)))
+HANDOFF_FLAT_LOGS = $(addprefix $(HANDOFF_WORK)/flat_,$(addsuffix .log,$(HANDOFF_PAIRS)))
+
 handoff-compare:
-	@$(foreach corner,$(HANDOFF_CORNERS), \
-		echo "handoff-compare: flat timing at $(corner)"; \
-		PROCESS=$(call process_of,$(corner)) FLOW_HOME=$(FLOW_HOME) \
-		TOP_NETLIST=$(HANDOFF)/cva_top.v TILE_NETLIST=$(HANDOFF)/cva_tile.v \
-		TOP_SPEF=$(HANDOFF)/cva_top_$(corner).spef TILE_SPEF=$(HANDOFF)/cva_tile_$(corner).spef \
-		SDC=$(HANDOFF)/cva_top_func_$(corner).sdc PORT_PATHS="$(HANDOFF_PORT_PATHS)" \
-		sta -no_splash -exit -threads $(HANDOFF_THREADS) $(PROJECT_ROOT)/scripts/handoff_flat.tcl \
-			> $(HANDOFF_WORK)/flat_$(corner).log 2>&1 || { echo "handoff-compare: flat timing at $(corner) failed"; exit 1; };)
+	rm -f $(HANDOFF_FLAT_LOGS)
+	$(MAKE) --no-print-directory -j 3 $(HANDOFF_FLAT_LOGS)
 	$(HANDOFF_PYTHON) $(PROJECT_ROOT)/scripts/handoff_compare.py --out $(HANDOFF)/compare.txt \
-		$(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(HANDOFF_WORK)/check_$(corner)_func.log $(HANDOFF_WORK)/flat_$(corner).log)
+		$(foreach pair,$(HANDOFF_PAIRS),--case $(subst _, ,$(pair)) $(HANDOFF_WORK)/check_$(pair).log $(HANDOFF_WORK)/flat_$(pair).log)
 	@cat $(HANDOFF)/compare.txt
+
+$(HANDOFF_WORK)/flat_%.log:
+	corner=$(word 1,$(subst _, ,$*)); mode=$(word 2,$(subst _, ,$*)); \
+	PROCESS=$$(case $$corner in slow) echo SS;; fast) echo FF;; *) echo TT;; esac) FLOW_HOME=$(FLOW_HOME) \
+	TOP_NETLIST=$(HANDOFF)/cva_top.v TILE_NETLIST=$(HANDOFF)/cva_tile.v \
+	TOP_SPEF=$(HANDOFF)/cva_top_$$corner.spef TILE_SPEF=$(HANDOFF)/cva_tile_$$corner.spef \
+	SDC=$(HANDOFF)/cva_top_$${mode}_$$corner.sdc PORT_PATHS="$(HANDOFF_PORT_PATHS)" \
+	sta -no_splash -exit -threads $(HANDOFF_THREADS) $(PROJECT_ROOT)/scripts/handoff_flat.tcl > $@.part 2>&1
+	mv $@.part $@
 
 handoff-manifest:
 	$(HANDOFF_PYTHON) $(PROJECT_ROOT)/scripts/handoff_manifest.py $(HANDOFF)
@@ -138,3 +154,24 @@ handoff-check-cases:
 		> $(HANDOFF_CASES)/liberty.log 2>&1 || status=$$?; \
 	grep -h ': FAIL' $(HANDOFF_CASES)/liberty.log && test $$status -eq 1
 	@echo "handoff-check-cases: each read-back failed on its damaged copy"
+
+# scripts/handoff_delays.py and scripts/handoff_compare.py on hand-written
+# cases: each must give the expected view and table, and fail on a delay for
+# a pin that the view lacks, a port that misses, and a check only flat timing
+# makes
+HANDOFF_CASE_FILES = $(PROJECT_ROOT)/tests/cases/handoff
+handoff-cases:
+	mkdir -p $(PROJECT_ROOT)/build/handoff_cases_scripts
+	$(PYTHON) $(PROJECT_ROOT)/scripts/handoff_delays.py $(HANDOFF_CASE_FILES)/view.lib $(HANDOFF_CASE_FILES)/delays.txt \
+		$(HANDOFF_CASE_FILES)/tables.txt $(PROJECT_ROOT)/build/handoff_cases_scripts/view.lib
+	diff $(HANDOFF_CASE_FILES)/view.expected $(PROJECT_ROOT)/build/handoff_cases_scripts/view.lib
+	status=0; $(PYTHON) $(PROJECT_ROOT)/scripts/handoff_delays.py $(HANDOFF_CASE_FILES)/view.lib \
+		$(HANDOFF_CASE_FILES)/delays_bad.txt $(HANDOFF_CASE_FILES)/tables.txt \
+		$(PROJECT_ROOT)/build/handoff_cases_scripts/bad.lib || status=$$?; test $$status -eq 1
+	$(PYTHON) $(PROJECT_ROOT)/scripts/handoff_compare.py --out $(PROJECT_ROOT)/build/handoff_cases_scripts/compare.txt \
+		--case fast func $(HANDOFF_CASE_FILES)/view.log $(HANDOFF_CASE_FILES)/flat.log
+	diff $(HANDOFF_CASE_FILES)/compare.expected $(PROJECT_ROOT)/build/handoff_cases_scripts/compare.txt
+	status=0; $(PYTHON) $(PROJECT_ROOT)/scripts/handoff_compare.py --out $(PROJECT_ROOT)/build/handoff_cases_scripts/miss.txt \
+		--case fast func $(HANDOFF_CASE_FILES)/view.log $(HANDOFF_CASE_FILES)/flat_miss.log || status=$$?; test $$status -eq 1
+	status=0; $(PYTHON) $(PROJECT_ROOT)/scripts/handoff_compare.py --out $(PROJECT_ROOT)/build/handoff_cases_scripts/unchecked.txt \
+		--case fast func $(HANDOFF_CASE_FILES)/view_unchecked.log $(HANDOFF_CASE_FILES)/flat.log || status=$$?; test $$status -eq 1

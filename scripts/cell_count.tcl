@@ -3,9 +3,8 @@ set target_cells 215000
 set target_srams 18
 set failed 0
 
-# planned size of each level, standard cells as placed (runs 027 and 029)
-# The tree, hold repair and timing repair may add up to growth_limit percent.
-set planned {cva_tile 29300 cva_top 30500}
+# planned standard cells, derived in the specification (planned size)
+set planned {cva_tile 29300 cva_top 29700}
 set growth_limit 10.0
 
 # A placed database older than the floorplan is left from an earlier run.

@@ -35,11 +35,17 @@ set_propagated_clock [all_clocks]
 
 foreach {delay direction port} $::env(PORT_PATHS) {
     set found [find_timing_paths -path_delay $delay -$direction [get_ports $port] -group_path_count 1]
-    if {[llength $found] == 0} {
-        error "handoff_flat: no $delay path $direction $port"
+    # shift mode has no path from the stream inputs, which scan_en takes off
+    # their registers
+    if {[llength $found] == 0 || [[lindex $found 0] is_unconstrained]} {
+        puts "handoff_path $delay $direction $port - unconstrained"
+        continue
     }
     set path [lindex $found 0]
     set clock [get_name [get_property $path [expr {$direction eq "from" ? "startpoint_clock" : "endpoint_clock"}]]]
-    puts [format "handoff_port %s %s %s %s %.1f" $delay $direction $port $clock [get_property $path slack]]
+    puts [format "handoff_path %s %s %s %s %.1f" $delay $direction $port $clock [get_property $path slack]]
     report_checks -path_delay $delay -$direction [get_ports $port] -format full_clock_expanded
 }
+
+source [file dirname [info script]]/handoff_ports.tcl
+report_port_slacks

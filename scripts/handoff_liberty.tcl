@@ -32,26 +32,38 @@ set_case_analysis 0 [get_ports test_mode]
 set_clock_latency -source 0 [all_clocks]
 
 # boundary slews
-# Setup is timed at 170 ps, the slew that the SDC's BUFx4_ASAP7_75t_L gives at
-# SS into the largest input load of run 029 (167 ps at cfg_hwdata[21]), and
-# the view allows it as max_transition. Hold is timed at 10 ps.
+# The clock pins are timed at 40 ps. Each data input's setup check is a table
+# of the slew at the pin, timed at each of setup_slews, up to the 170 ps that
+# the view allows as max_transition (the slew that the SDC's
+# BUFx4_ASAP7_75t_L gives at SS into the largest input load of run 029, 167
+# ps at cfg_hwdata[21]). Hold is one value, timed at 1 ps, faster than any
+# driver gives.
 set pin_slew 170
+set setup_slews {5 10 20 40 80 170}
+set hold_slew 1
 set_input_transition 40 [get_ports {clk hclk}]
 set_input_transition $pin_slew [all_inputs -no_clocks]
 
-# The SDC's port delays count from the clock pin of a register near the mean
-# arrival, late for max delays and early for min ones. The integration SDC
-# needs these times, because a view's clock pin is its port.
+report_checks -path_delay max -group_path_count 1 -format end
+report_checks -path_delay min -group_path_count 1 -format end
+
+# The integration SDC moves each port delay by the clock arrival, here at the
+# view's clock pin, of the register that the top's sign-off counts that
+# clock's port budgets from at this corner (scripts/handoff_reference.tcl),
+# late for max delays and early for min ones.
+set stream [open $::env(REFERENCE)]
+set references [dict create {*}[read $stream]]
+close $stream
 set stream [open $::env(ARRIVAL) w]
 foreach clock {clk hclk} {
-    set pin [lindex [at_mean_arrival $clock] 3]
+    set pin [get_pins [dict get $references $clock]]
+    if {[llength $pin] != 1} {
+        error "handoff_liberty: no reference register pin [dict get $references $clock]"
+    }
     puts $stream [format "%s %.2f %.2f %s" $clock [get_property $pin arrival_max_rise] \
         [get_property $pin arrival_min_rise] [get_full_name $pin]]
 }
 close $stream
-
-report_checks -path_delay max -group_path_count 1 -format end
-report_checks -path_delay min -group_path_count 1 -format end
 write_timing_model -library_name cva_top_$corner -cell_name cva_top $::env(OUT).raw
 
 # derated checks
@@ -105,49 +117,82 @@ proc input_margins {stream check} {
 
 set arcs $::env(ARCS)
 set stream [open $arcs w]
-input_margins $stream setup
-set_input_transition 10 [all_inputs -no_clocks]
-input_margins $stream hold
+set delays [open $::env(ARCS).delays w]
 foreach port [all_inputs -no_clocks] {
     puts $stream "max_transition [get_name $port] - $pin_slew"
 }
 
-# early clock to output
-# The fast view carries each output's earliest arrival, because hold at the
-# SoC binds at FF, and the others keep the latest. Both are nominal and at no
-# load, as in the model.
-if {$corner eq "fast"} {
-    unset_timing_derate
-    set_load 0 [all_outputs]
-    foreach port [all_outputs] {
-        foreach edge {rise fall} {
-            set arrival {}
-            foreach delay {max min} {
-                set path_end [lindex [find_timing_paths -${edge}_to $port -path_delay $delay] 0]
-                if {$path_end ne "" && ![$path_end is_unconstrained]} {
-                    dict set arrival $delay [sta::time_sta_ui [$path_end data_arrival_time]]
-                }
-            }
-            if {[dict size $arrival] == 2} {
-                set shift [expr {[dict get $arrival max] - [dict get $arrival min]}]
-                puts $stream [format "early_shift %s %s %.5f" [get_name $port] $edge $shift]
-            }
+set_input_transition $hold_slew [all_inputs -no_clocks]
+input_margins $stream hold
+
+# setup against the slew at the pin; the tables' first values go to the
+# model through merge_view.py, which keeps one value a check
+set tables [dict create]
+foreach slew $setup_slews {
+    set_input_transition $slew [all_inputs -no_clocks]
+    set table_stream [open $::env(ARCS).slew w]
+    input_margins $table_stream setup
+    close $table_stream
+    set table_stream [open $::env(ARCS).slew]
+    while {[gets $table_stream line] >= 0} {
+        lassign $line check pin edge margin
+        dict lappend tables "$check $pin $edge" $margin
+    }
+    close $table_stream
+}
+file delete $::env(ARCS).slew
+set table_stream [open $::env(ARCS).tables w]
+puts $table_stream "slews $setup_slews"
+dict for {key margins} $tables {
+    if {[llength $margins] != [llength $setup_slews]} {
+        error "handoff_liberty: $key timed at [llength $margins] of [llength $setup_slews] slews"
+    }
+    puts $table_stream "$key $margins"
+    puts $stream "$key [lindex $margins 0]"
+}
+close $table_stream
+
+# clock to output with the derates
+# write_timing_model leaves the derates out of the clock-to-output arcs as
+# well. Each output's table is scaled by the cell derate and moved so that at
+# no load it gives the derated path: the slow and typical views the latest
+# path with the late derate, the fast view the earliest with the early one,
+# because hold at the SoC binds at FF.
+set_load 0 [all_outputs]
+set delay [expr {$corner eq "fast" ? "min" : "max"}]
+set scale [expr {$corner eq "fast" ? 0.95 : 1.05}]
+set derated [dict create]
+foreach port [all_outputs] {
+    foreach edge {rise fall} {
+        set path_end [lindex [find_timing_paths -${edge}_to $port -path_delay $delay] 0]
+        if {$path_end ne "" && ![$path_end is_unconstrained]} {
+            dict set derated [get_name $port] $edge [sta::time_sta_ui [$path_end data_arrival_time]]
         }
     }
 }
+unset_timing_derate
+dict for {port edges} $derated {
+    dict for {edge arrival} $edges {
+        set path_end [lindex [find_timing_paths -${edge}_to [get_ports $port] -path_delay max] 0]
+        set nominal [sta::time_sta_ui [$path_end data_arrival_time]]
+        puts $delays [format "%s %s %.3f %.5f" $port $edge $scale [expr {$arrival - $scale * $nominal}]]
+    }
+}
 close $stream
+close $delays
 
 set python python3
 if {[info exists ::env(PYTHON_EXE)]} {
     set python $::env(PYTHON_EXE)
 }
-exec $python [file dirname [info script]]/../flow/merge_view.py $::env(OUT).raw $arcs $::env(OUT).merged
-file delete $::env(OUT).raw
+exec $python [file dirname [info script]]/../flow/merge_view.py $::env(OUT).raw $arcs $::env(OUT).checks
+exec $python [file dirname [info script]]/handoff_delays.py $::env(OUT).checks $::env(ARCS).delays $::env(ARCS).tables $::env(OUT).merged
+file delete $::env(OUT).raw $::env(OUT).checks
 
 set stream [open $::env(OUT).merged]
 set text [read $stream]
 close $stream
-set generator "generated by scripts/handoff_liberty.tcl and flow/merge_view.py, corner $corner"
+set generator "generated by scripts/handoff_liberty.tcl, flow/merge_view.py and scripts/handoff_delays.py, corner $corner"
 if {[regsub {comment\s*:\s*"[^"]*";} $text "comment : \"$generator\";" text] != 1} {
     error "handoff_liberty: no comment line in the written view"
 }

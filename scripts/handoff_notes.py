@@ -37,7 +37,7 @@ Files
   cva_top_<corner>.spef         extracted parasitics of the top
   cva_tile_<corner>.spef        extracted parasitics of one tile, for each of the eight instances
   cva_top_<mode>_<corner>.sdc   integration constraints, func and shift mode at each corner
-  compare.txt                   port paths of the timing views against flat timing
+  compare.txt                   every port group of the timing views against flat timing
 
 Layout
 
@@ -64,22 +64,25 @@ from the final top, its extracted parasitics and the tile's own view of the
 same corner. The top's SDC is read without its set_driving_cell line, so no
 port driver is counted into the arcs. test_mode is held at 0 and scan_en is
 left free, so the scan arcs are kept and the test-mode reset bypass, a path
-of the shift period, is left out. The arcs start at the clock pins and hold
-the clock tree inside.
+of the shift period, is left out. The arcs start at the clock pins, timed
+at 40 ps of slew, and hold the clock tree inside.
 
-write_timing_model leaves the SDC's timing derates out and times every
-check at the session's input slew. Each view's input checks are therefore
-timed again with the derates, setup at the 170 ps slew that the view allows
-on every data input (max_transition, what a BUFx4 gives into the largest
-input load at SS) and hold at 10 ps, and written into the view. Paths from
-the inputs then read somewhat pessimistic against flat timing, by the
-amounts in compare.txt.
-
-Each output has one clock-to-output arc. The slow and typical views carry
-the latest path to each output, the fast view the earliest, so setup to an
-output is read with the slow view and hold with the fast one. Read the other
-way round, they overstate the output's timing by the spread between its
-paths (cfg_hrdata, in compare.txt).
+write_timing_model leaves the SDC's timing derates (5% early and late, 10%
+on the SRAMs) out of every arc, so the arcs are timed again with them. Each
+data input's setup check is a table of the slew at the pin, from 10 to the
+170 ps that the view allows as max_transition (what a BUFx4 gives into the
+largest input load at SS). Hold at the inputs is one value, timed at 1 ps of
+slew. Both are timed from an ideal ramp at the pin, and the view's pin is a
+lumped capacitance, so where a long wire follows the pin the view counts the
+wire's delay where flat timing counts more delay in the port's driver, and
+hold reads a few ps kinder with the view (the AHB inputs most). Each output has one
+clock-to-output arc, scaled by the cell derate and moved to the derated path
+at no load: the slow and typical views carry the latest path to each output
+with the late derate, the fast view the earliest with the early derate.
+Setup to an output is read with the slow view and hold with the fast one.
+Hold read with the slow or typical view overstates the output's margin by the
+spread between its paths (cfg_hrdata most). compare.txt gives every port
+group against flat timing of the netlists, in both modes at each corner.
 VDD and VSS appear in the views as plain input pins without timing.
 
 The SRAMs have a typical model only, so timing that involves an SRAM is an
@@ -100,22 +103,27 @@ budgets, the asynchronous reset bound on rst_n, the bounds on the crossings
 between clk and hclk, the timing derates, and the assumed port driver
 (BUFx4_ASAP7_75t_L) and load (4 fF).
 
-In the macro's own SDC the port budgets count from the clock pin of a register
-near the mean clock arrival, at its late arrival for max delays and its early
+The clock pins, which the SoC's tree drives, get the views' 40 ps of slew
+instead of the port driver. In the macro's sign-off the port budgets count
+from the clock pin of the register nearest the mean clock arrival of each
+clock at that corner, at its late arrival for max delays and its early
 arrival for min delays. A timing view has only its clock pin, so each port
-delay here holds that register's arrival at the corner. Input delays add it
-and output delays, which count backwards from the capturing edge, subtract
-it. The files therefore differ by corner. The arrivals, measured on the final
-top in the session that writes the view:
+delay here holds that register's arrival from the clock pin at the corner.
+Input delays add it and output delays, which count backwards from the
+capturing edge, subtract it. The register of each corner is the one that
+the sign-off SDC picks (scripts/handoff_reference.tcl reads the final top
+with that SDC, one corner a session, as sign-off does). The arrivals:
 
   corner   clock     late    early  register
 {chr(10).join(arrival_rows)}
 
-With a view, the SDC of its corner and propagated clocks, the port slacks
-follow the macro's own SDC, apart from the view's own error (compare.txt) and
-the choice of reference register, which is made here at each corner alone. At
-the SoC, the same budgets hold from the macro's register clock, which the
-views give as max_clock_tree_path and min_clock_tree_path on their clock pins.
-The derates on the SRAM cells apply only with the netlist.
+With these files an SoC run reads the margin that the macro's sign-off
+reads at each pin, apart from the views' own error (compare.txt), provided
+that the SoC clocks its registers on the macro's ports at the arrival of the
+clock at the macro's clock pin plus the reference arrival above, that is,
+balances its tree to the macro's clock pin as to a sink with that insertion
+delay. Every register clocked earlier or later than that moves the port's
+margin by the difference. The derates on the SRAM cells apply only with the
+netlist.
 """
 (folder / "NOTES.txt").write_text(text)

@@ -40,8 +40,18 @@ dict for {clock times} $arrivals {
         $clock [dict get $times late] [dict get $times early]]
 }
 set moved 0
+set clock_pins 0
+set clock_slew 40
 while {[gets $raw line] >= 0} {
     if {[string match "#*" $line] || [string match "current_design *" $line]} {
+        continue
+    }
+    # The SoC's tree drives the clock pins, so they get the views' clock
+    # slew instead of the data inputs' driver, whose delay the reference
+    # arrivals leave out.
+    if {[regexp {^set_driving_cell .*\[get_ports \{(clk|hclk)\}\]$} $line -> clock]} {
+        puts $out "set_input_transition $clock_slew \[get_ports {$clock}\]"
+        incr clock_pins
         continue
     }
     if {[regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\w+)\}\] -(min|max) (.*)$} $line -> kind value clock side rest]} {
@@ -62,6 +72,9 @@ while {[gets $raw line] >= 0} {
 close $raw
 close $out
 file delete $::env(OUT).raw
+if {$clock_pins != 2} {
+    error "handoff_sdc: $clock_pins clock pins driven, not 2"
+}
 if {$moved == 0} {
     error "handoff_sdc: no port delay found"
 }

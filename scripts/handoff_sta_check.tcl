@@ -20,6 +20,8 @@ proc netlist_ports {file} {
     return $ports
 }
 
+source [file dirname [info script]]/handoff_ports.tcl
+
 if {[catch {
     read_liberty $::env(LIBERTY)
     foreach file $::env(DRIVER_LIBS) {
@@ -109,10 +111,11 @@ if {[catch {
             fail "no $delay path $direction $port"
         }
         set clock [get_name [get_property $path [expr {$direction eq "from" ? "startpoint_clock" : "endpoint_clock"}]]]
-        puts [format "handoff_port %s %s %s %s %.1f" $delay $direction $port $clock $slack]
+        puts [format "handoff_path %s %s %s %s %.1f" $delay $direction $port $clock $slack]
         report_checks -path_delay $delay -$direction [get_ports $port] -format full_clock
         incr paths
     }
+    report_port_slacks
     puts "handoff_sta_check: PASS, $view_pins pins, $paths port paths"
 } message]} {
     fail $message

@@ -22,10 +22,12 @@
 #  - gives a buffer whose own output is over ECO_ROUTED_SLEW ps a larger
 #    buffer (pass 5 left cfg_hreadyout's output buffer, a BUFx2, at 305 ps,
 #    and a trial's re-route took it to 323 ps);
-#  - on each path under ECO_ROUTED_SETUP_MARGIN ps at SS, marks each wire
-#    that takes more than ECO_ROUTED_WIRE ps from its driver to the path's
-#    load to be routed again;
-#  - repairs hold with ECO_HOLD_MARGIN ps only if a hold path then misses;
+#  - on each path under ECO_ROUTED_SETUP_MARGIN ps at SS, makes each net
+#    whose wire takes more than ECO_ROUTED_WIRE ps from its driver to the
+#    path's load again under a new name with the same pins, a connection
+#    change that the global router sees, so that it routes the net again;
+#  - repairs hold to ECO_HOLD_MARGIN ps at SS and FF, which also puts delay
+#    on the input ports' own paths where their margin is thinner;
 # then places the new and changed cells with every other cell locked, lets
 # the global router route the changed and marked nets on ECO_ROUTED_LAYERS
 # (M4 to M7: 20 ohm a micron or less against 36 to 46 on M2 and M3), and
@@ -48,7 +50,11 @@
 #    (pass 5); a net the global router routes again inside the ECO's
 #    incremental session, with the signal range set to M4-M7, came out on
 #    M4 to M6 with its pins reached from M1 to M3 (a trial on pass 5's
-#    database), while nets it does not see changed keep their guides.
+#    database), while nets it does not see changed keep their guides. Run
+#    039 moved each such wire's load by one site instead, and the router
+#    kept both nets' guides; a pin connected again was not seen either, but
+#    a net made again under a new name was (trial g47 of run 041: the 91 um
+#    wire's guides went from M1 to M3 to M1 to M5, four of them on M4).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco_in.odb 6_0_eco_in.sdc
@@ -355,44 +361,49 @@ foreach entry $slow_drivers {
 }
 puts "eco: $resized buffers sized up for routed slew"
 
-# Each such wire's load is moved by one site, which makes the global
-# router route every net of the load again at the end of this session, on
-# ECO_ROUTED_LAYERS (placement then puts the cell back on a legal site).
-set wire_repeaters 0
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set promoted {}
+# Each such wire's net is made again under a new name, with the same pins:
+# the global router routes a net again at the end of this session only if
+# its connections changed, and then on ECO_ROUTED_LAYERS. Moving the load
+# or connecting its pin again left the net's guides as they were (run 039).
+set wire_nets 0
 dict for {name wire} $wire_loads {
     if {[lsearch -exact -index 1 $slow_loads $name] >= 0} {
         continue
     }
     set db_pin [sta::sta_to_db_pin [get_pins $name]]
-    set inst [$db_pin getInst]
-    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
-        eco_fail "$name: [$inst getName] is [$inst getPlacementStatus]"
+    set old [$db_pin getNet]
+    if {$old eq "NULL" || [$old getSigType] ne "SIGNAL"} {
+        eco_fail "$name: no signal net"
     }
-    if {[lsearch -exact $promoted [$inst getName]] < 0} {
-        lassign [$inst getLocation] ix iy
-        $inst setLocation [expr {$ix + $site_width}] $iy
-        lappend promoted [$inst getName]
+    set old_name [$old getName]
+    if {[$old getWire] ne "NULL"} {
+        odb::dbWire_destroy [$old getWire]
     }
-    set nets {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-            lappend nets [[$iterm getNet] getName]
-        }
+    set new [odb::dbNet_create $block eco_routed_wire_net_$wire_nets]
+    $new setSigType SIGNAL
+    foreach iterm [$old getITerms] {
+        $iterm disconnect
+        $iterm connect $new
     }
-    puts [format "eco: %s %.1f ps of wire on %s; %s moved, its nets %s to be routed on %s" $name $wire \
-        [[$db_pin getNet] getName] [$inst getName] [join $nets {, }] $::env(ECO_ROUTED_LAYERS)]
-    incr wire_repeaters
+    foreach bterm [$old getBTerms] {
+        $bterm connect $new
+    }
+    odb::dbNet_destroy $old
+    puts [format "eco: %s %.1f ps of wire on %s, now eco_routed_wire_net_%d, to be routed on %s" $name $wire \
+        $old_name $wire_nets $::env(ECO_ROUTED_LAYERS)]
+    incr wire_nets
 }
-puts "eco: $wire_repeaters long wires of setup paths to be routed again"
-# hold, only if a path now misses
-if {[sta::worst_slack_cmd min] < 0} {
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-    estimate_parasitics -placement
-    eco_read_spef
-    eco_report "hold"
-}
+puts "eco: $wire_nets long wires of setup paths to be routed again"
+# hold
+# Passes 1 to 5 left hold at +4.6 ps at FF after their re-route, and the
+# input ports' checks in the timing views are timed at 10 ps of slew, so
+# hold is repaired to the margin on every path, not only on misses.
+estimate_parasitics -placement
+eco_read_spef
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+estimate_parasitics -placement
+eco_read_spef
+eco_report "hold"
 eco_report "repaired, estimated"
 if {[info exists ::env(ECO_PLAN_ONLY)]} {
     # a trial of the edits, without placement and routing
