@@ -10,31 +10,24 @@ state. Port timing, the register map and the stream formats are specified in
 the Shebelle-CVA interface document.
 
 Figures name the run that made them (``runs/runs.csv`` and the run records).
-These notes describe release 1.0 (commit f1d6559): the tile of run 030 and
-the top of run 033, built on that tile, and the hand-off views built from
-them. The flow from commit 72db1e0 on builds the top again from its tree
-with the SRAM clock chains of run 037 and a sixth ECO pass (runs 038 and
-039); that top reads SIGNOFF PASS (run 039), but its hand-off views have
-not been built, and no figure below is its. Run 035 is the release run, ``make signoff`` from a clean checkout
-of commit f1d6559. It built nothing again, because every flow stage was
-reused by its input sums, and ran both levels' whole sign-off runs and the
-project's own checks on the final layouts. The hand-off views described here
-were built by ``make handoff`` from the same databases in a clean checkout of
-f1d6559, and ``make handoff-check-cases`` was run after it. An earlier build
-from commit 9652b29, whose flow, scripts and constraints are those of
-f1d6559, gave the same files but for the time in the SPEF headers.
+These notes describe release 1.1 (tag v1.1, commit 201db82): the tile of
+run 030 and the top of run 041, built on that tile with six post-route ECO
+passes, and the hand-off views built from them. Run 042 is the release
+run, ``make signoff`` from a clean checkout of 201db82, which took every
+flow stage from the build cache by its input sums and ran both levels'
+whole sign-off runs and the project's own checks on the final layouts,
+``signoff run --release`` at both levels, and ``make handoff`` and ``make
+handoff-check-cases`` in the same checkout. Release 1.0 (tag v1.0, run 035)
+was the top of run 033, and its hand-off had the faults listed in the
+design review (R19 to R21).
 
-Both levels read SIGNOFF PASS in run 035, the tile with 28 checks passing and
-the top with 30, and again with ``signoff run --release``. Of the 15 steps of ``make signoff``, 13 passed and two of
-the project's own checks failed, both on the top and both listed in
-``signoff/pending``. The top has 41,931 standard cells, 37.5% over its
-planned 30,500 against the 10% allowed (``make cell-count-final``), and its
-cells fill 47.4% of its core against 46% plus one point (``make
-floorplan-check-final``). Run 034 traced both to the placement's repair
-buffers on the broadcast and to the hold buffers. None of its three attempts
-brought either figure within its bar, and the planned cell count does not
-hold for this netlist and floorplan. Utilization would need a new run from
-placement, which was not made, so the macro is handed off with both checks
+Both levels read SIGNOFF PASS in run 042, the tile with 28 checks passing
+and the top with 30, and again with ``--release``. Of the 15 steps of
+``make signoff``, 13 passed and two of the project's own checks failed, both
+on the top and both listed in ``signoff/pending``. The top has 40,624
+standard cells, 36.8% over the 29,700 that the specification derives for it
+(Planned size) against the 10% allowed, and its cells fill 47.3% of its
+core against 46% plus one point. The macro is handed off with both checks
 open.
 
 
@@ -42,10 +35,12 @@ Instances and orientation
 =========================
 
 Both instances use the same views. Each may be placed in R0, MX, MY or R180,
-and in no orientation rotated by 90 degrees. This was checked on the abstract
-that ``make handoff`` wrote in run 035, on ``flow/cva_top/pins.tcl`` and
+and in no orientation rotated by 90 degrees. This was checked in run 035 on
+the abstract that ``make handoff`` wrote, on ``flow/cva_top/pins.tcl`` and
 ``flow/cva_top/pdn.tcl``, on the cell orientations in the final DEF of each
-level (tile run 030, top run 033) and on the kit's technology LEF:
+level (tile run 030, top run 033) and on the kit's technology LEF. The ECO
+passes of runs 038 to 041 move no pin or strap, and the abstract of run 042
+passes the same read-back:
 
 - The signal pins on the west and east edges are on M4 and M6, which are
   horizontal in the kit, and those on the north and south edges are on M7,
@@ -115,7 +110,7 @@ drive 4 fF. A budget is the delay allowed outside the macro, relative to the
 clock of the port, with a minimum of 0, so the macro meets hold at its pins
 with no delay outside. In shift mode every port has 20% of the 10 ns period
 (2 ns). The positions are the pin centres along the edge, measured from the
-south-west corner in R0, in the abstract of run 035. Pins on M4 and M6
+south-west corner in R0, in the abstract of run 042. Pins on M4 and M6
 alternate along the edge.
 
 .. list-table::
@@ -173,41 +168,68 @@ alternate along the edge.
      - 177.8 ps, 500 ps on chain 39
 
 The budgets count from the clock arrival at the macro's registers, not from
-its clock pins. The integration SDC of each corner counts from one reference
-register near the mean arrival, at its late arrival for max delays and its
-early arrival for min delays, and holds these times. The hand-off of run 035
-measured them (late / early, the registers are named in ``NOTES.txt``):
+its clock pins (specification, Port budgets). At each corner the sign-off
+SDC counts every budget of a clock from the register nearest the mean
+arrival of that clock, at its late arrival for max delays and its early
+arrival for min delays. The integration SDCs count from the same registers,
+so an SoC run with the hand-off reads the margin that the macro's sign-off
+reads at each pin, within the views' own error (Estimates). A view has only
+its clock pin, so each port delay in the integration SDC holds the
+register's arrival from the clock pin at 40 ps of clock slew. The hand-off
+of run 042 gives:
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 10 18 20 52
 
-   * - Clock
-     - SS
-     - TT
-     - FF
-   * - clk
-     - 691.5 / 600.1 ps
-     - 544.6 / 473.3 ps
-     - 462.7 / 401.7 ps
-   * - hclk
-     - 273.6 / 233.0 ps
-     - 217.3 / 184.5 ps
-     - 185.4 / 157.9 ps
+   * - Corner
+     - Clock
+     - Late / early
+     - Reference register
+   * - SS
+     - clk
+     - 683.8 / 593.0 ps
+     - ``u_cdc/cfg_bias[40]``
+   * - SS
+     - hclk
+     - 271.4 / 231.1 ps
+     - ``u_regs/g_bias[6].word[18]``
+   * - TT
+     - clk
+     - 538.0 / 467.8 ps
+     - ``u_broadcast/east_data[3]``
+   * - TT
+     - hclk
+     - 215.1 / 182.8 ps
+     - ``u_cdc/shadow_config[15]``
+   * - FF
+     - clk
+     - 458.9 / 395.2 ps
+     - ``u_broadcast/east_data[487]``
+   * - FF
+     - hclk
+     - 182.9 / 156.1 ps
+     - ``u_cdc/shadow_config[23]``
 
-The reference register is chosen at each corner alone, so it need not be
-the one that sign-off counts from. The top's sign-off of run 035 reads the
-mean arrival of clk at 663.1, 519.3 and 439.1 ps at SS, TT and FF, and of
-hclk at 286.2, 220.7 and 185.2 ps.
+For these margins to hold at the SoC, its registers that exchange data with
+the macro must be clocked at the arrival of the clock at the macro's clock
+pin plus the reference arrival of the corner, that is, the SoC's tree must
+treat each clock pin as a sink with that insertion delay. A register clocked
+earlier or later moves the margin of its ports by the difference. The
+views' max_clock_tree_path and min_clock_tree_path give the latest and
+earliest register of the whole tree (499.8 to 837.7 ps for clk at SS), not
+the reference, and must not be used for balancing.
 
 Sign-off holds every port register of clk within 44.4 ps of the mean
-arrival (port skew). The weight input registers, which had hung on the
-latest leaves of the tree, were given a clock branch of their own in run 033
-(ECO pass 4). The port skew of clk is now 34.0, 37.5 and 41.6 ps at SS, TT
-and FF, the latest register being ``u_output/read_pointer[3]`` at every
-corner, and no port register is over. The thinnest hold is +3.3 ps at FF,
-from wgt_data[6] into ``u_loader/input_data[6]``. Run 035's top sign-off
-reads the same figures as run 033.
+arrival (port skew). The port skew of clk is 37.8, 38.8 and 41.2 ps at SS,
+TT and FF, the latest register being ``u_output/read_pointer[3]`` at every
+corner, and no port register is over (run 041). With the integration SDCs,
+flat and with the views, no port misses setup or hold at SS, TT or FF in
+either mode. The thinnest port margins are hold from ``wgt_data`` at FF
+(+10.9 ps flat, +9.8 ps with the fast view) and hold to ``vout_data`` at FF
+(+25.8 ps flat, +9.1 ps with the fast view), and setup from ``wgt_data`` at
+SS (+17.6 ps flat, +17.5 ps with the slow view), in ``compare.txt`` of run
+042.
 
 
 Clocks and resets
@@ -237,7 +259,7 @@ clk and hclk are asynchronous and may come from unrelated sources. Only
 configuration, status and reset state cross between them, through two-flop
 synchronizers and the request and acknowledge handshake of ``cva_cdc``. The
 sign-off check ``crossings`` finds 287 crossings, rst_n included, each with
-its scheme (run 035). The macro bounds the crossing paths inside itself, and
+its scheme (run 042). The macro bounds the crossing paths inside itself, and
 the SoC needs no timing relation between the two clocks. The reset stretch
 below covers the handshake round trip with 20 clk cycles to spare at the
 specification's periods. Three hclk periods are part of that round trip, so
@@ -310,8 +332,8 @@ The testbench asserts the first and the last of these rules, and nothing
 checks the second.
 
 Every flop is a scan flop. The chains below were traced on the final
-netlists of the tile (run 030) and the top (run 033) by ``make
-scan-shift-final`` in run 035, which shifted a pattern through each of them
+netlists of the tile (run 030) and the top (run 041) by ``make
+scan-shift-final`` in run 042, which shifted a pattern through each of them
 without a mismatch.
 
 .. list-table::
@@ -376,7 +398,7 @@ specification (Power):
        from x = 13.36 um (left edges)
 
 Sign-off's IR analysis holds every M9 strap of a net at the ideal supply over
-its whole length (VDD and VSS over their 31 straps each in run 035). No
+its whole length (VDD and VSS over their 31 straps each in run 042). No
 other feed points and no bump pitch were assumed. The macro's budget
 therefore starts at the straps, and any drop along them or above them, in the
 SoC grid, its vias and bumps, falls in the SoC's budget. Each instance is
@@ -395,21 +417,21 @@ add.
      - Limit
      - Load
    * - tile
-     - 035
+     - 042
      - 0.152%
      - 0.150%
      - 0.5%
      - the tile's own power
    * - top
-     - 035
+     - 042
      - 1.125%
      - 1.104%
      - 1.5%
      - each tile at one node of its M6 pins
    * - top
-     - 035, ``make ir-spread``
-     - 0.777%
-     - 0.739%
+     - 042, ``make ir-spread``
+     - 0.773%
+     - 0.730%
      - 1.5%
      - each tile spread over its M6 pins
 
@@ -429,8 +451,8 @@ FF have no figure.
      - Macro
      - Tile
    * - TT
-     - 303.3 mW (run 035)
-     - 18.53 mW (run 035)
+     - 303.4 mW (run 042)
+     - 18.53 mW (run 042)
    * - SS
      - no figure
      - no figure
@@ -438,10 +460,10 @@ FF have no figure.
      - no figure
      - no figure
 
-The 303.3 mW count each tile at the 18.53 mW of the tile's own sign-off run,
+The 303.4 mW count each tile at the 18.53 mW of the tile's own sign-off run,
 whose layout is the one in the macro, and are split into 148.2 mW in the
 tiles, 117.1 mW in the SRAMs and 38.1 mW in the top's cells (``make
-throughput-power``, run 035). The SRAM share is the 59.1 mW of their Liberty
+throughput-power``, run 042). The SRAM share is the 59.1 mW of their Liberty
 plus the specification's 58 mW for the IR analysis (3 mW a 256x128 macro,
 4 mW a 64x256 macro), which sign-off adds on top. It is an estimate.
 
@@ -454,7 +476,7 @@ sensor and process monitor, one set for each instance. In the macro's frame
 it spans (213.95, 197.60) to (233.95, 217.60) um, centred at (223.95, 207.60)
 um, 45% of the width from the west edge and 55% of the height from the south
 edge. Its position in each orientation is in the orientation table. It holds
-no cells and no shapes on M1 to M4 (``make keepout-check``, run 035), and the
+no cells and no shapes on M1 to M4 (``make keepout-check``, run 042), and the
 macro's M1 and M2 rails stop at its edge. M5 to M9 above it may carry the
 macro's signals and power mesh.
 
@@ -473,20 +495,28 @@ Timing that involves an SRAM rests on the SRAMs' typical-only Liberty (218 ps
 from clock to output, 50 ps of setup and hold at every corner, derated by
 10%) and is an estimate at every corner. The top's sign-off times the tiles
 through their Liberty views, written from the tile of run 030 as follows
-(``flow/abstract.tcl`` and ``flow/merge_view.py``). The macro's hand-off
-views are written the same way (``scripts/handoff_liberty.tcl``).
+(``flow/abstract.tcl`` and ``flow/merge_view.py``).
 
 - Every input check is timed again with the SDC's 5% derates, setup at the
-  slew that the view allows on the data inputs as max_transition (200 ps
-  for the tile, 170 ps for the macro) and hold at 10 ps, close to the
-  fastest edge a pin sees. ``write_timing_model`` itself leaves the derates
-  out, and a model written with derates of 0.5 and 2.0 matched one without.
+  200 ps that the view allows on the data inputs as max_transition and hold
+  at 10 ps. ``write_timing_model`` itself leaves the derates out, and a
+  model written with derates of 0.5 and 2.0 matched one without.
 - The slow and typical views carry each output's latest clock-to-output
-  path, the fast view its earliest. Setup to an output is read with the slow
-  view and hold with the fast one.
+  path, the fast view its earliest, without the derates. Setup to an output
+  is read with the slow view and hold with the fast one.
 - The clock pin is timed at 40 ps of slew.
 
-``make tile-port-slack`` in run 035 reads the worst slack through each port
+The tile's views enter the top's flow, so they keep this form until the top
+is built again. The macro's hand-off views (``scripts/handoff_liberty.tcl``
+and ``scripts/handoff_delays.py``) differ in two ways. Each data input's
+setup check is a table of the slew at the pin, from 5 ps to the 170 ps that
+the view allows, and hold is one value, timed at 1 ps. Each output's
+clock-to-output table is scaled by the cell derate and moved to the derated
+path at no load, late on the slow and typical views and early on the fast
+view, so the views carry the SDC's OCV on their delay arcs as on their
+checks.
+
+``make tile-port-slack`` in run 042 reads the worst slack through each port
 group of the eight tile copies in func mode, once with the tile's views and
 once with both netlists flat (views / flat, in ps, R0 the south row and MX
 the mirrored north row):
@@ -501,41 +531,41 @@ the mirrored north row):
      - Hold at FF, R0
      - Hold at FF, MX
    * - bc
-     - 32.1 / 57.4
-     - 66.4 / 82.7
-     - 71.0 / 75.1
-     - 82.6 / 90.8
+     - 30.0 / 65.3
+     - 57.0 / 67.7
+     - 52.9 / 57.3
+     - 81.1 / 82.0
    * - wt_data
-     - 372.2 / 414.0
-     - 385.0 / 410.7
-     - 171.2 / 160.4
-     - 137.9 / 141.6
+     - 324.5 / 372.1
+     - 378.0 / 405.0
+     - 70.2 / 65.7
+     - 142.4 / 142.8
    * - rst
-     - 216.7 / 242.8
-     - 61.0 / 80.6
-     - 42.2 / 49.7
-     - 204.3 / 209.2
+     - 236.2 / 266.3
+     - 97.7 / 109.6
+     - 35.2 / 42.6
+     - 193.4 / 198.8
    * - ps
-     - 369.3 / 356.9
-     - 217.1 / 221.9
-     - 29.4 / 33.7
-     - 25.6 / 19.0
+     - 351.8 / 334.8
+     - 195.6 / 199.7
+     - 24.9 / 18.5
+     - 27.1 / 21.3
    * - scan_in
-     - 179.4 / 216.6
-     - 59.8 / 67.8
-     - 35.8 / 35.0
-     - 146.9 / 149.6
+     - 187.0 / 225.4
+     - 104.6 / 125.8
+     - 32.9 / 34.9
+     - 138.0 / 141.2
    * - scan_out
-     - 406.3 / 388.7
-     - 136.9 / 116.7
-     - 68.6 / 80.6
-     - 205.8 / 225.5
+     - 389.6 / 369.2
+     - 160.6 / 134.7
+     - 93.8 / 107.1
+     - 221.2 / 235.3
 
-The views read better than flat in 6 of the 24 entries, by at most 20.2 ps
+The views read better than flat in 6 of the 24 entries, by at most 25.9 ps
 (the scan outputs' setup at SS on the mirrored row), and every group passes
-flat. ``make flat-timing`` in run 035 passes in both modes. In func mode it
-reads setup +10.4 ps at SS and hold +0.6 ps at FF, and at the tile ports
-setup +57.4 ps at SS (+67.8 ps on the mirrored row) and hold +19.0 ps at FF.
+flat. ``make flat-timing`` in run 042 passes in both modes. In func mode it
+reads setup +12.8 ps at SS and hold +3.6 ps at FF, and at the tile ports
+setup +65.3 ps at SS (+67.7 ps on the mirrored row) and hold +18.5 ps at FF.
 Shift mode reads the same hold.
 
 .. list-table::
@@ -545,39 +575,50 @@ Shift mode reads the same hold.
    * - Figure
      - Run
      - Rests on
-   * - Sign-off setup +10.1 ps at SS, hold +3.3 ps at FF (wgt_data[6])
-     - 035
+   * - Sign-off setup +13.6 ps at SS, hold +4.6 ps at FF
+     - 041, 042
      - tile views and SRAM model
-   * - Flat setup +10.4 ps at SS and hold +0.6 ps at FF in func mode
+   * - Flat setup +12.8 ps at SS and hold +3.6 ps at FF in func mode
        (``make flat-timing``), the same hold in shift mode
-     - 035
+     - 042
      - SRAM model
-   * - Power 303.3 mW and the IR drop
-     - 035
+   * - Power 303.4 mW and the IR drop
+     - 042
      - SRAM power from Liberty plus the specification's figure, tile power
        of the tile's own sign-off run
    * - Hand-off timing views of the macro
-     - 035, layouts of runs 030 and 033
-     - ``write_timing_model`` as for the tile, and the SRAM model
+     - 042, layouts of runs 030 and 041
+     - ``write_timing_model`` with the derates put back, the tile's views
+       and the SRAM model
 
-The macro's own views share these limits. ``make handoff-compare`` reads
-their port paths against flat timing of both netlists, each with the
-integration SDC of its corner (``compare.txt``, run 035). For setup, read
-with the slow view at SS, the views are 4.2 to 40.5 ps pessimistic, the most
-on vin_data. For hold, read with the fast view at FF, the paths from the
-inputs are 3.3 to 4.0 ps pessimistic and those to the outputs 8.5 to 12.1 ps
-optimistic, the most on ``cfg_hrdata``. Read with the other views, the
-outputs come out optimistic by the spread between their latest and earliest
-paths, up to 278.9 ps for hold at SS and 213.4 ps for setup at FF on
-``cfg_hrdata``, whose paths differ much in length. Hold at SoC registers that
-capture ``cfg_hrdata`` must be checked with the netlist.
+``make handoff-compare`` reads the worst setup and hold slack of every port
+group with the macro's views and flat on both netlists, each with the
+integration SDC of its corner and mode (``compare.txt``, run 042). Setup at
+SS read with the slow view is no kinder than flat in any group but
+``vin_data``, 0.2 ps kinder, which is the linear interpolation of the setup
+table between its slews. Hold at FF read with the fast view is no kinder than
+flat at any output (the views 10.5 to 25.6 ps pessimistic, the least margin
++9.1 ps with the view on ``vout_data``) and at the stream and scan inputs,
+but up to 8.7 ps kinder on the AHB
+inputs (``cfg_hready`` most, ``cfg_hsize`` 4.9 ps, the others 0.5 to 2.8
+ps). Those pins are followed by long wires to the slave, whose delay the
+view times from an ideal ramp at the pin, where flat timing puts more of it
+in the port's driver. Their hold margins are 42.3 ps or more flat. In shift
+mode ``rst_n`` reads 1,230 ps kinder with the slow view, because the views
+leave out the reset bypass, a path of the shift period only. Read with the
+other views, the outputs come out kinder by the spread between their latest
+and earliest paths, most on ``cfg_hrdata`` (up to 334 ps for hold at SS and
+234 ps for setup at FF), so hold at the SoC must be read with the fast view.
+The views also hold checks that shift mode does not make (362 port bits, the
+stream inputs among them), because they carry one set of arcs for both
+modes. No port misses setup or hold at any corner in either mode, with the
+views or flat.
 
-With the integration SDC of FF, hold from wgt_data reads -8.1 ps with the
-fast view and -4.1 ps flat (``wgt_data[6]`` into ``u_loader/input_data[6]``),
-where the macro's sign-off reads +3.3 ps. The integration SDC counts the
-port from a reference register chosen at FF alone, so its margins differ
-from sign-off's. An SoC run with the fast view and this SDC will report the
-path as a hold violation.
+Release 1.0's hand-off (run 035) counted the ports from registers picked in
+the view session, so hold from ``wgt_data[6]`` at FF read -4.1 ps flat and
+-8.1 ps with the fast view where sign-off read +3.3 ps, its outputs' hold
+read 8.5 to 12.1 ps kinder with the fast view, and its setup checks at 170
+ps read up to 40.5 ps pessimistic (design review R19 to R21).
 
 The clock arc of the kit's clock gate carries a when condition under which,
 in shift mode, only the falling clock reaches the registers behind a gate.
@@ -591,13 +632,15 @@ Hand-off views
 
 ``make handoff`` builds the views into ``build/handoff`` from the final
 databases of both levels and the tile's views. It then reads each view back
-(``handoff-check``), compares the port paths of the timing views with flat
-timing (``handoff-compare``) and writes ``MANIFEST.txt`` with the size and
+(``handoff-check``), compares every port group of the timing views with
+flat timing in func and shift at SS, TT and FF, failing on any port below
+zero (``handoff-compare``), and writes ``MANIFEST.txt`` with the size and
 sha256 of every file, stopping at the first step that fails. The targets
 are in ``flow/handoff.mk``.
 
-The views of run 035 were built from the tile of run 030 and the top of run
-033 and pass every read-back (``build/handoff_work/check_*.log``):
+The views of run 042 were built from the tile of run 030 and the top of run
+041 in a clean checkout of 201db82, in 9.9 minutes, and pass every read-back
+(``build/handoff_work/check_*.log``):
 
 .. list-table::
    :header-rows: 1
@@ -616,7 +659,8 @@ The views of run 035 were built from the tile of run 030 and the top of run
    * - Timing views, func and shift at SS, TT and FF
      - PASS in all six. 506 pins and 19 port paths each
 
-``make handoff-check-cases`` then saw each read-back fail on its damaged
+``make handoff-check-cases`` in the same checkout then saw each read-back
+fail on its damaged
 copy: the GDS cut to half its length did not read, the LEF cut to half was
 discarded by the LEF reader, the LEF without vin_valid had 505 signal pins
 against 506 ports, and the slow view cut to half stopped on a syntax error.
@@ -651,7 +695,7 @@ against 506 ports, and the slow view cut to half stopped on a syntax error.
        case analysis, port budgets with the reference register's arrival,
        the bound on rst_n, the crossing bounds, derates, driver and load
    * - NOTES.txt, compare.txt, MANIFEST.txt
-     - Notes on the views, port paths against flat timing, sizes and sums
+     - Notes on the views, every port group against flat timing, sizes and sums
 
 ``make handoff`` copies no sign-off summary. The recorded sign-off figures are
 in ``runs/signoff.csv`` and the open items in ``signoff/pending``. Simulation

@@ -1325,29 +1325,31 @@ signed off only when its whole sign-off run reads SIGNOFF PASS. The
 project's own checks measure what that command does not, on the same final
 layouts, and a check that fails stays open in ``signoff/pending``.
 
-The top is built by the flow of commit 72db1e0 and later. The SRAM clock
-chains of its tree end beside each SRAM's clock pin (``flow/sram_clocks.tcl``,
-run 037), and its post-route ECO has six passes (runs 038 and 039), the sixth
-of which (``flow/cva_top/eco_routed.tcl``) repairs slew on routed wires. Its
-whole sign-off run (run 039, ``make top-signoff``) reads SIGNOFF PASS with 30
-checks passing: setup +4.95 ps at SS, hold +4.58 ps at FF, no slew pin over
-its limit. The tile is that of run 030. Run 040 (``runs/040-signoff.rst``) is
-one ``make signoff`` from a clean checkout of 72db1e0, started at 00:54 UTC
-and finished in 91 minutes, which took every flow stage from the build cache
-by its inputs' sums. In it both levels read SIGNOFF PASS (the tile 28 checks,
-the top 30), flat timing of both final netlists meets setup and hold at SS
-and FF in both modes, and 13 of its 15 steps pass.
+The top is that of run 041, built by the flow of commit 201db82. The SRAM
+clock chains of its tree end beside each SRAM's clock pin
+(``flow/sram_clocks.tcl``, run 037), and its post-route ECO has six passes
+(runs 038, 039 and 041). The sixth (``flow/cva_top/eco_routed.tcl``)
+repairs slew on the routed wires, makes the two long wires of the
+``wgt_valid`` path again under new names so that the global router routes
+them on M4 to M6, and repairs hold to 10 ps (run 041,
+``runs/041-top-eco-pass6-wires.rst``). The tile is that of run 030. Run 042
+(``runs/042-release.rst``), the release run of release 1.1, is one ``make
+signoff`` from a clean clone of 201db82, which took every flow stage from the
+build cache by its inputs' sums. In it both levels read SIGNOFF PASS (the
+tile 28 checks, the top 30), the top with setup +13.6 ps at SS and hold +4.58
+ps at FF, flat timing of both final netlists meets setup and hold at SS and
+FF in both modes, and 13 of its 15 steps pass.
 
 The macro is not signed off as a whole. Two of the project's own checks fail
-on the top and stay open in ``signoff/pending``. These are its size (40,620
-standard cells, 33.2% over its planned 30,500 against 10%) and its
+on the top and stay open in ``signoff/pending``. These are its size (40,624
+standard cells, 36.8% over its planned 29,700 against 10%) and its
 utilization (47.3% against 46% plus one point). Run 034
 (``runs/034-top-size.rst``) counts where the cells come from and made three
 attempts. Run 037 found and fixed the SRAM clock chains' long last nets, the
 main cause of the global route's hold buffers, and the top built again with
-that fix (runs 038 and 039) has 3,732 hold cells where release 1.0 had 5,085,
-but both figures stay over their bars. The figures in this chapter are those
-of runs 039 and 040 unless they name another run.
+that fix had 3,732 hold cells after five ECO passes (run 038) where release
+1.0 had 5,085, but both figures stay over their bars. The figures in this
+chapter are those of run 042 unless they name another run.
 
 Make targets
 ------------
@@ -1360,8 +1362,8 @@ Make targets
      - Function
    * - ``make ci``
      - the test command, which ``.ci/run`` runs in CI: model self-test, case
-       check, the cases of the route-usage, keep-out, throughput and
-       SPEF-merge scripts, four-state check, ``signoff --only
+       check, the cases of the route-usage, keep-out, throughput, SPEF-merge
+       and hand-off scripts, four-state check, ``signoff --only
        lock,design,bench,coverage,mutants`` at both levels, the tile through
        global placement with its early sign-off check, floorplan check and
        scan shift, the tile views, the top's synthesis and its early check
@@ -1384,8 +1386,10 @@ Make targets
        the flow variants ``eco1`` to ``eco4`` and ``eco``, then pass 6
        (``flow/cva_top/eco_routed.tcl``, variant ``eco6``), which puts a
        repeater halfway along each net whose routed slew at SS is over 288
-       ps, sizes up a buffer whose own output is, routes the changed nets on
-       M4 to M7 and routes the top again; pass 1 moves port-register leaves
+       ps, sizes up a buffer whose own output is, makes each wire of more
+       than 20 ps on a path under 10 ps at SS again under a new name, routes
+       the changed nets on M4 to M7, repairs hold to 10 ps and routes the top
+       again; pass 1 moves port-register leaves
        (``flow/port_clocks.tcl``); passes 2 to 5 buffer register clock pins
        and tile inputs whose slew is high; passes 3 to 5 bypass single-load
        clock buffers and step clock-buffer Vt above port registers on the
@@ -1435,6 +1439,14 @@ Make targets
        SPEF, integration SDCs, their read-back checks, a comparison with
        flat timing and a manifest (``flow/handoff.mk``); ``make
        handoff-check-cases`` shows each read-back failing on a damaged copy
+   * - ``make handoff-compare``
+     - the comparison step of ``make handoff``: every port group in func and
+       shift at SS, TT and FF, with the views and flat, failing on any port
+       below zero (``scripts/handoff_compare.py``)
+   * - ``make handoff-cases``
+     - the hand-off scripts (``scripts/handoff_delays.py``,
+       ``scripts/handoff_compare.py``) on the hand-written cases in
+       ``tests/cases/handoff``, run in CI
    * - ``scripts/signoff_summary.py TILE_REPORT TOP_REPORT``
      - the table of every sign-off check of both levels, from their
        ``report.json``
@@ -1456,8 +1468,8 @@ committed.
 Check results
 -------------
 
-Every check of both levels in run 040's whole sign-off runs (``make
-signoff`` from a clean checkout of 72db1e0) is listed below with its status,
+Every check of both levels in run 042's whole sign-off runs (``make
+signoff`` from a clean clone of 201db82) is listed below with its status,
 items passed and figures, as ``scripts/signoff_summary.py`` prints them from
 the reports.
 
@@ -1506,7 +1518,7 @@ the reports.
      - N/A
    * - placement
      - PASS, 4 of 4: 29,932 cells, 58.7%
-     - PASS, 4 of 4: 40,620 cells, 47.3%
+     - PASS, 4 of 4: 40,624 cells, 47.3%
    * - macros
      - N/A
      - PASS, 15 of 15
@@ -1540,11 +1552,11 @@ the reports.
    * - slack
      - PASS, 30 of 30: setup SS 23.9 ps, hold SS 17.3 ps, TT 16.3 ps, FF
        8.85 ps
-     - PASS, 36 of 36: setup SS 4.95 ps, hold SS 15.2 ps, TT 11.3 ps, FF
+     - PASS, 36 of 36: setup SS 13.6 ps, hold SS 16.3 ps, TT 11.3 ps, FF
        4.58 ps
    * - clocks
      - PASS, 10 of 10: skew 24.6 ps, port skew 13.6 ps, slew 24.7 ps
-     - PASS, 16 of 16: skew 167.5 ps, port skew 40.7 ps, slew 38.9 ps
+     - PASS, 16 of 16: skew 167.8 ps, port skew 41.2 ps, slew 38.7 ps
    * - electrical
      - PASS, 13 of 13
      - PASS, 13 of 13
@@ -1573,7 +1585,7 @@ the reports.
      - PASS, 15 of 15
      - PASS, 16 of 16
 
-The project's own checks on the same layouts (run 040's ``make signoff``)
+The project's own checks on the same layouts (run 042's ``make signoff``)
 are:
 
 .. list-table::
@@ -1588,14 +1600,14 @@ are:
      - 128.00 cycles a block everywhere; power as in the power check above
    * - ``flat-timing``
      - pass
-     - setup +5.2 ps at SS, hold +3.6 ps at FF, both modes
+     - setup +12.8 ps at SS, hold +3.6 ps at FF, both modes
    * - ``tile-port-slack``
      - ran
      - tables in the next section
    * - ``clock-branches``
      - ran
-     - tile branch means 241.7 to 262.9 ps at SS (spread 21.2 ps); top 594.1
-       to 690.9 ps (spread 96.8 ps; release 1.0 85.5 ps)
+     - tile branch means 241.7 to 262.9 ps at SS (spread 21.2 ps); top 593.8
+       to 684.4 ps (spread 90.6 ps; release 1.0 85.5 ps)
    * - ``four-state``
      - pass
      - 60 items known in every sample
@@ -1607,10 +1619,10 @@ are:
      - 21.6%, 8.0%, 19.6%
    * - ``cell-count-final``
      - fail
-     - top 40,620, +33.2% over 30,500 (open, runs 034 and 039); tile +2.2%
+     - top 40,624, +36.8% over 29,700 (open, runs 034 and 041); tile +2.2%
    * - ``floorplan-check-final``
      - fail
-     - top utilization 47.3% (open, runs 034 and 039); every other item of
+     - top utilization 47.3% (open, runs 034 and 041); every other item of
        both levels passes
    * - ``route-usage``
      - pass
@@ -1620,7 +1632,7 @@ are:
      - no cell, no M1-M4 shape inside
    * - ``ir-spread``
      - pass
-     - 1.091% / 0.771% VDD, 1.072% / 0.730% VSS (point / spread)
+     - 1.091% / 0.773% VDD, 1.072% / 0.730% VSS (point / spread)
 
 One tile abstract for every copy
 --------------------------------
@@ -1629,7 +1641,7 @@ The same LEF and Liberty views serve all eight tiles, the mirrored north row
 (MX) included. The tables give the slack through each port group, worst over
 the tiles of each orientation, as the top's sign-off reads it with the views
 and as flat timing of both netlists reads it (``make tile-port-slack`` of run
-040, tables by ``scripts/port_slack_table.py``). Groups with no timed path
+042, tables by ``scripts/port_slack_table.py``). Groups with no timed path
 are left out.
 
 .. list-table:: func, SS (ps, views / flat)
@@ -1642,35 +1654,35 @@ are left out.
      - Hold R0
      - Hold MX
    * - bc
-     - 26.8 / 62.1
-     - 53.6 / 64.3
-     - 113.1 / 112.7
-     - 115.9 / 122.8
+     - 30.0 / 65.3
+     - 57.0 / 67.7
+     - 103.2 / 111.6
+     - 106.2 / 113.3
    * - wt_data
-     - 324.2 / 371.8
-     - 377.2 / 404.0
-     - 46.7 / 37.5
+     - 324.5 / 372.1
+     - 378.0 / 405.0
+     - 46.6 / 37.3
      - 119.8 / 119.1
    * - rst
-     - 236.8 / 267.1
-     - 95.6 / 107.6
-     - 145.2 / 160.1
-     - 364.8 / 374.3
+     - 236.2 / 266.3
+     - 97.7 / 109.6
+     - 144.3 / 158.9
+     - 363.1 / 372.8
    * - ps
-     - 352.6 / 335.5
-     - 194.6 / 198.7
-     - 51.8 / 25.7
-     - 77.1 / 58.7
+     - 351.8 / 334.8
+     - 195.6 / 199.7
+     - 52.0 / 25.9
+     - 75.5 / 57.1
    * - scan_in
-     - 185.5 / 224.0
-     - 103.3 / 125.0
-     - 90.9 / 95.4
-     - 200.9 / 207.7
+     - 187.0 / 225.4
+     - 104.6 / 125.8
+     - 90.0 / 94.2
+     - 199.8 / 206.4
    * - scan_out
-     - 393.4 / 373.4
-     - 162.8 / 138.6
-     - 159.4 / 166.4
-     - 369.3 / 361.8
+     - 389.6 / 369.2
+     - 160.6 / 134.7
+     - 160.2 / 167.5
+     - 370.7 / 363.4
 
 .. list-table:: func, FF (ps, views / flat)
    :header-rows: 1
@@ -1682,35 +1694,35 @@ are left out.
      - Hold R0
      - Hold MX
    * - bc
-     - 339.8 / 359.9
-     - 346.0 / 354.5
-     - 61.6 / 57.9
-     - 81.3 / 82.2
+     - 342.4 / 362.5
+     - 348.8 / 357.3
+     - 52.9 / 57.3
+     - 81.1 / 82.0
    * - wt_data
-     - 438.8 / 461.6
-     - 475.6 / 488.6
-     - 70.3 / 65.9
+     - 439.1 / 461.8
+     - 476.3 / 489.5
+     - 70.2 / 65.7
      - 142.4 / 142.8
    * - rst
-     - 519.8 / 539.3
-     - 393.6 / 402.1
-     - 35.8 / 43.4
-     - 194.4 / 199.7
+     - 519.1 / 538.6
+     - 394.9 / 403.4
+     - 35.2 / 42.6
+     - 193.4 / 198.8
    * - ps
-     - 556.4 / 543.8
-     - 467.5 / 463.2
-     - 24.7 / 18.3
-     - 27.0 / 21.2
+     - 555.8 / 543.2
+     - 469.2 / 464.9
+     - 24.9 / 18.5
+     - 27.1 / 21.3
    * - scan_in
-     - 394.4 / 422.8
-     - 278.5 / 296.0
-     - 34.2 / 36.1
-     - 139.4 / 142.5
+     - 395.7 / 424.0
+     - 279.2 / 296.6
+     - 32.9 / 34.9
+     - 138.0 / 141.2
    * - scan_out
-     - 497.8 / 463.9
-     - 329.6 / 291.8
-     - 92.6 / 105.9
-     - 220.2 / 233.8
+     - 494.7 / 459.4
+     - 326.8 / 288.9
+     - 93.8 / 107.1
+     - 221.2 / 235.3
 
 .. list-table:: shift, SS (ps, views / flat)
    :header-rows: 1
@@ -1722,35 +1734,35 @@ are left out.
      - Hold R0
      - Hold MX
    * - bc
-     - 9137.9 / 9173.2
-     - 9164.7 / 9175.4
-     - 113.1 / 112.7
-     - 115.9 / 122.8
+     - 9141.1 / 9176.4
+     - 9168.1 / 9178.8
+     - 103.2 / 111.6
+     - 106.2 / 113.3
    * - wt_data
-     - 9435.3 / 9482.9
-     - 9488.3 / 9515.1
-     - 46.7 / 37.5
+     - 9435.6 / 9483.2
+     - 9489.1 / 9516.1
+     - 46.6 / 37.3
      - 119.8 / 119.1
    * - rst
-     - 9719.4 / 8766.2
-     - 9587.7 / 8630.5
+     - 9718.2 / 8765.1
+     - 9589.1 / 8632.1
      - \- / -
      - \- / -
    * - ps
-     - 9463.7 / 9446.6
-     - 9305.7 / 9309.8
-     - 51.8 / 25.7
-     - 77.1 / 58.7
+     - 9462.9 / 9445.9
+     - 9306.8 / 9310.8
+     - 52.0 / 25.9
+     - 75.5 / 57.1
    * - scan_in
-     - 7474.4 / 7512.9
-     - 7392.2 / 7413.9
-     - 90.9 / 95.4
-     - 200.9 / 207.7
+     - 7475.9 / 7514.3
+     - 7393.5 / 7414.7
+     - 90.0 / 94.2
+     - 199.8 / 206.4
    * - scan_out
-     - 7682.3 / 7662.3
-     - 7451.7 / 7427.5
-     - 159.4 / 166.4
-     - 369.3 / 361.8
+     - 7678.5 / 7658.1
+     - 7449.5 / 7423.6
+     - 160.2 / 167.5
+     - 370.7 / 363.4
 
 .. list-table:: shift, FF (ps, views / flat)
    :header-rows: 1
@@ -1762,44 +1774,44 @@ are left out.
      - Hold R0
      - Hold MX
    * - bc
-     - 9450.9 / 9471.0
-     - 9457.1 / 9465.7
-     - 61.6 / 57.9
-     - 81.3 / 82.2
+     - 9453.5 / 9473.6
+     - 9459.9 / 9468.4
+     - 52.9 / 57.3
+     - 81.1 / 82.0
    * - wt_data
-     - 9549.9 / 9572.7
-     - 9586.7 / 9599.7
-     - 70.3 / 65.9
+     - 9550.2 / 9573.0
+     - 9587.4 / 9600.6
+     - 70.2 / 65.7
      - 142.4 / 142.8
    * - rst
-     - 9841.9 / 9246.4
-     - 9740.0 / 9147.8
+     - 9840.8 / 9245.4
+     - 9741.0 / 9148.8
      - \- / -
      - \- / -
    * - ps
-     - 9667.5 / 9654.9
-     - 9578.6 / 9574.3
-     - 24.7 / 18.3
-     - 27.0 / 21.2
+     - 9666.9 / 9654.3
+     - 9580.3 / 9576.0
+     - 24.9 / 18.5
+     - 27.1 / 21.3
    * - scan_in
-     - 7683.3 / 7711.7
-     - 7567.4 / 7584.9
-     - 34.2 / 36.1
-     - 139.4 / 142.5
+     - 7684.6 / 7712.9
+     - 7568.1 / 7585.5
+     - 32.9 / 34.9
+     - 138.0 / 141.2
    * - scan_out
-     - 7786.7 / 7752.8
-     - 7618.5 / 7580.7
-     - 92.6 / 105.9
-     - 220.2 / 233.8
+     - 7783.6 / 7748.3
+     - 7615.7 / 7577.8
+     - 93.8 / 107.1
+     - 221.2 / 235.3
 
 In func mode the views read setup into the tiles 8.5 to 47.6 ps pessimistic,
 because their input checks are timed at the 200 ps slew they allow. The
-tiles' outputs read up to 24.2 ps optimistic for setup at SS and 37.8 ps at
+tiles' outputs read up to 25.9 ps optimistic for setup at SS and 37.9 ps at
 FF, because their clock-to-output arcs carry no OCV derate and a view holds
 only the latest arc at SS and the earliest at FF. Hold at the partial-sum
 outputs (``ps``) reads up to 26.1 ps optimistic at SS and 6.4 ps at FF, where
-flat timing still reads +18.3 ps. In shift mode the tile reset reads up to
-957.2 ps optimistic, since the views are written with ``test_mode`` at 0 and
+flat timing still reads +18.5 ps. In shift mode the tile reset reads up to
+957.0 ps optimistic, since the views are written with ``test_mode`` at 0 and
 leave out the test-mode reset bypass, a shift-period path with more than 8.5
 ns to spare. ``runs/035-release.rst`` gives each case for release 1.0.
 
@@ -1807,34 +1819,48 @@ Open items
 ----------
 
 The top's cell count and utilization stay open (``signoff/pending``, runs
-034 and 037 to 039). The cause of most of the global route's hold buffers
-was found in run 037, where every SRAM's clock pin, 25 fF, hung 52 to 68 um
-of wire from the last buffer of its clock chain. With the chain ending beside
-the pin the top was built again from its tree (run 038). It had 3,732 hold
-cells where release 1.0 had 5,085, but 40,612 cells after five ECO passes and
-47.30% utilization, so both checks stay open. The broadcast's repeaters
-(5,990 in release 1.0) are the larger share.
+034, 037 to 039 and 041). The cause of most of the global route's hold
+buffers was found in run 037, where every SRAM's clock pin, 25 fF, hung 52 to
+68 um of wire from the last buffer of its clock chain. With the chain ending
+beside the pin the top was built again from its tree (run 038). It had 3,732
+hold cells where release 1.0 had 5,085, but 40,612 cells after five ECO
+passes and 47.30% utilization. The broadcast's repeaters (5,990 in release
+1.0) are the larger share. Against the plan derived from its netlist and
+floorplan (Planned size) the top of run 041 has 40,624 cells, +36.8% over
+29,700, and 47.31% utilization.
 
-The timing sign-off of run 038's top missed setup by 2.5 ps and the slew
-limit on six pins, which a sixth, routed ECO pass closed (run 039,
-``runs/039-top-eco-pass6.rst``). The pass puts a repeater halfway along each
-net whose routed slew at SS is over 288 ps and a larger buffer on
-``cfg_hreadyout``, routes the changed nets on M4 to M7 and routes the whole
-top again.
+The thinnest hold is +4.58 ps at FF on the scan input of
+``u_output/pack_word[126]`` in sign-off, where the hold repair of ECO pass 6
+put no buffer (run 041), and +3.6 ps at FF inside ``u_tile_3`` in flat
+timing. Port skew reads 41.2 ps against 44.4 ps.
 
-The top's setup margin of +4.95 ps at SS came from that re-route, which
-moved the wires around the ``wgt_valid`` path, not from the pass's step meant
-for it. Moving the path's cells did not make the global router route the
-path's two wires again, and they kept M2 and M3 and M4 and M5 (run 039), so
-the step needs a change the router sees. Sizing the path's cells up read
-worse in every trial.
+The tile's views carry no OCV derate on their delay arcs (One tile abstract
+for every copy). They enter the top's flow, so they keep that form until the
+top is built again. SRAM timing rests on a typical-only model and the top's
+sign-off times the tiles through their Liberty views, so both are estimates
+where they enter.
 
-The thinnest hold is +4.6 ps at FF on a scan input of ``u_output`` in
-sign-off and +3.6 ps at FF inside ``u_tile_3`` in flat timing. Port skew
-reads 40.7 ps against 44.4 ps. With the fast corner's integration SDC, hold
-from ``wgt_data`` read -4.1 ps flat on release 1.0's hand-off (run 035),
-which has not been built again for run 039's top. Mutant survivors that no
-port shows are listed in ``doc/verification.rst``.
+Tile mutants 16, 102 and 103 survive ``signoff run --release``, where the
+design's own bench alone binds, and the tile still passes there with 93.3%
+of all mutants and 75% of control mutants caught. They and the other
+survivors that no port shows are listed in ``doc/verification.rst``.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 201db82 (tag v1.1), judged by run 042
+(``runs/042-release.rst``). That run is one ``make signoff`` from a clean
+clone of the commit, started at 07:32 UTC and finished in 89.1 minutes, in
+which every flow stage was taken from the build cache by its inputs' sums.
+Its layouts are the tile of run 030 and the top of run 041. Both levels read
+SIGNOFF PASS (the tile 28 checks, the top 30), flat timing met setup and
+hold at SS and FF in both modes, and the same two own checks failed on the
+top (40,624 cells, +36.8%, and 47.3%). ``signoff run --release`` from the
+same clone read SIGNOFF PASS at both levels, the tile with 28 checks in 15.7
+minutes and the top with 30 in 47.2 minutes. Its figures are those of the
+check results above but for the tile's mutants (93.3%, control 75%). The
+hand-off views of release 1.1 are built by ``make handoff`` from the same
+clone, and ``doc/integration.rst`` gives their results.
 
 Release 1.0
 -----------
@@ -1846,8 +1872,5 @@ it both levels read SIGNOFF PASS (the tile 28 checks, the top 30), ``signoff
 run --release`` read SIGNOFF PASS at both levels, flat timing met setup and
 hold at SS and FF in both modes, and the same two own checks failed on the
 top (41,931 cells, +37.5%, and 47.4%). Its layouts are the tile of run 030
-and the top of run 033. The hand-off views described in
-``doc/integration.rst`` are those of release 1.0 (``make handoff``, run
-035), and they have not been built again from run 039's top. SRAM timing
-rests on a typical-only model and the top's sign-off times the tiles through
-their Liberty views, so both are estimates where they enter.
+and the top of run 033. Its hand-off views were built by ``make handoff`` in
+run 035.

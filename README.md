@@ -14,7 +14,7 @@ specification is `doc/specification.rst`, the ports and registers are in
 
 ![top floorplan](runs/top-small.png)
 
-The top of run 039 on M3, M4 and the cell outlines (`make pictures`): eight
+The top of run 041 on M3, M4 and the cell outlines (`make pictures`): eight
 tiles in two rows facing the spine, the weight banks beside each tile's pin
 edge, the line buffers at the west end and the window buffers on both sides
 of the keep-out. The routed top is in `runs/top-routed.png`, the routed tile
@@ -22,59 +22,54 @@ in `runs/tile-routed.png` and the route usage in `runs/top-congestion.png`.
 
 ## Targets and results
 
-| target | required | measured (runs 039 and 040 unless named) | source |
+| target | required | measured (run 042 unless named) | source |
 |---|---|---|---|
 | throughput, sustained workload | one output block per 128 clk cycles | 128.00 cycles a block over two strips, vin always valid, vout always ready, on RTL and on the synthesized and final netlists of both levels | `make throughput-power` |
 | power | (no limit) | macro 303.4 mW at TT on the workload: top cells 38.1 mW, SRAMs 59.1 mW by Liberty and 58.0 mW by the specification, eight tiles at 18.53 mW; no SS or FF figure | sign-off `power`, `make throughput-power` |
 | bit-exact against the model | every output word | 12 runs pass at both levels, 7 cases, and on the final netlists (gatesim); the tile's own testbench, 2 runs | sign-off `bench`, `gatesim` |
-| mutants | 26 of 30, 14 of 20 in control | top 29/30 and 19/20, tile 29/30 and 17/20 (at a release, where the tile's own testbench does not count, tile survivors 16, 102 and 103 return and the check still passes) | sign-off `mutants`, `doc/verification.rst` |
+| mutants | 26 of 30, 14 of 20 in control | top 29/30 and 19/20, tile 29/30 and 17/20; at `--release`, where the tile's own testbench does not count, tile survivors 16, 102 and 103 return and the check still passes | sign-off `mutants`, `doc/verification.rst` |
 | coverage | 90% lines and branches | top 99.3% and 97.8%, tile 100% and 100% | sign-off `coverage` |
 | compute clock, tile | 888.89 ps at SS with 5% OCV, hold at FF | setup +23.9 ps at SS, hold +8.9 ps at FF, extracted | tile sign-off |
-| compute clock, top | the same | setup +4.95 ps at SS (`wgt_valid` into `u_loader/word_count[10]`); hold +15.2 ps at SS, +11.3 ps at TT, +4.6 ps at FF (`u_output/pack_word[125]` into `pack_word[126]`'s scan input) | top sign-off (run 039) |
-| flat timing across the hierarchy | the same | func and shift: setup +5.2 ps at SS (`wgt_valid`), hold +3.6 ps at FF (inside `u_tile_3`); at the tile ports setup +62.1 ps at SS, hold +18.3 ps at FF | `make flat-timing` |
-| tile outline | 58%, about 2.2:1, pins on one long edge | 58.7%; 120.10 x 57.24 um (2.10:1), die area 6,874.3 um2 within its 6,875; all pins north | `make floorplan-check-final` |
-| top outline | 46%, about 1.3:1, channels at most 12 um | **47.3%, over 46% plus one point (open)**; 497.66 x 377.46 um (1.32:1), die area 187,848 um2 within its 187,850; channels 4.32 um | `make floorplan-check-final`, runs 034 and 039 |
+| compute clock, top | the same | setup +13.6 ps at SS (a crossing path under its bound); hold +16.3 ps at SS, +11.3 ps at TT, +4.6 ps at FF (`u_output/pack_word[126]`'s scan input) | top sign-off (runs 041, 042) |
+| flat timing across the hierarchy | the same | func and shift: setup +12.8 ps at SS, hold +3.6 ps at FF (inside `u_tile_3`); at the tile ports setup +65.3 ps at SS, hold +18.5 ps at FF | `make flat-timing` |
+| hand-off views | an SoC run meets at every pin | no port misses setup or hold at SS, TT or FF in func or shift, with the views and integration SDCs or flat; views no kinder than flat but for hold on the AHB inputs at FF (up to 8.7 ps, margins 42 ps or more) and two other listed cases | `make handoff`, `compare.txt` |
+| tile outline | 58%, about 2.2:1, pins on one long edge | 58.7%; 120.10 x 57.24 um (2.10:1), all pins north | `make floorplan-check-final` |
+| top outline | 46%, about 1.3:1, channels at most 12 um | **47.3%, over 46% plus one point (open)**; 497.66 x 377.46 um (1.32:1), channels 4.32 um | `make floorplan-check-final`, runs 034 and 041 |
 | keep-out | 20 x 20 um at 45% / 55%, no cells, no M1-M4 | centred at (223.95, 207.60) um; no cell and no M1-M4 shape inside | `make keepout-check` |
 | SLVT share | at most 32% | tile 21.6%, top 8.0%, all levels 19.6% | `make vt-share-final` |
-| size | about 215,000 cells, 18 SRAMs; planned 264,900 (specification, Planned size) | 280,076 standard cells, 5.7% over the plan: tile 29,932 (+2.2%), **top 40,620 (+33.2%, over its 10%, open)**; 18 SRAMs | `make cell-count-final`, runs 034 and 039 |
+| size | about 215,000 cells, 18 SRAMs; planned 264,100 (specification, Planned size) | 280,080 standard cells, 6.1% over the plan: tile 29,932 (+2.2%), **top 40,624 (+36.8% over its derived 29,700, over its 10%, open)**; 18 SRAMs | `make cell-count-final` |
 | scan | chains of at most 2,000 flops | 4 chains of 653 a tile; 32 tile chains and 8 top chains, longest 696; all shift on the final netlists | `make scan-shift-final` |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.152%; top 1.125% VDD, 1.104% VSS; `make ir-spread` 1.091% VDD and 1.072% VSS with each tile at one node, 0.771% and 0.730% with each tile's power spread over its pins | sign-off `ir`, `make ir-spread` |
-| full sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (28 checks), top SIGNOFF PASS (30 checks) in run 040; `--release` read SIGNOFF PASS at both levels on release 1.0 (run 035) and has not been run on run 039's top | runs 035, 040 |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.152%; top 1.125% VDD, 1.104% VSS; 0.773% and 0.730% with each tile's power spread over its pins | sign-off `ir`, `make ir-spread` |
+| full sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (28 checks), top SIGNOFF PASS (30 checks), and again with `signoff run --release` at both levels | run 042 |
 
 ## Status
 
-The figures come from commit 72db1e0, the last change to the flow's inputs.
-Run 040 (`runs/040-signoff.rst`) is one `make signoff` from a clean checkout
-of it, on the top of run 039 and the tile of run 030. Both levels read
-SIGNOFF PASS (the tile 28 checks, the top 30), flat timing of both final
-netlists meets setup and hold at SS and FF in both modes, and 13 of the 15
-steps pass.
+Release 1.1 is commit 201db82 (tag v1.1), and every figure above comes from
+it. Run 042 (`runs/042-release.rst`) is one `make signoff` from a clean
+checkout of it, `signoff run --release` at both levels, `make handoff` and
+`make handoff-check-cases`. Both levels read SIGNOFF PASS, with and without
+`--release`, flat timing meets setup and hold in both modes, 13 of the 15
+steps of `make signoff` pass, and every hand-off read-back passes and fails
+on its damaged copy. The top is run 041's, whose routed ECO pass routes the
+`wgt_valid` path's wires on M4 to M6 (setup +13.6 ps at SS, was +4.95).
 
 **The macro is not signed off as a whole.** Two of the project's own checks
-fail on the top and stay open in `signoff/pending`: its cell count (40,620,
-33.2% over its planned 30,500 against 10%) and its utilization (47.3%
-against 46% plus one point). Both stay over their bars after the SRAM
-clock-chain fix (runs 034, 037 to 039).
-
-Closed are the specification, interface, integration notes and review table
-(`doc/`), the bit-exact reference model and its vectors, the RTL of both
-levels at full size (frozen at cffc2bb, with one later change in review row
-R18), the self-checking testbenches with mutants and coverage, the
-constraints of both levels and modes, both levels routed to GDS and signed
-off, flat timing, the hand-off views of release 1.0 and CI.
+fail on the top and stay open in `signoff/pending`: its cell count (40,624,
+36.8% over the 29,700 derived in the specification against 10%) and its
+utilization (47.3% against 46% plus one point).
 
 Open weaknesses:
 
-- The top's setup margin of +4.95 ps at SS came from ECO pass 6's re-route, not from its step for the `wgt_valid` path (run 039).
-- The thinnest hold is +4.6 ps at FF on a scan input of `u_output` in sign-off and +3.6 ps at FF inside `u_tile_3` in flat timing.
-- Port skew reads 40.7 ps against 44.4 ps.
-- The hand-off views are release 1.0's (run 035), where hold from `wgt_data` read -4.1 ps flat with the fast corner's integration SDC, and have not been built again for run 039's top.
-- SRAM timing rests on a typical-only model and the top times the tiles through their Liberty views, so both are estimates.
+- The thinnest hold is +4.6 ps at FF on a scan input of `u_output` in sign-off and +3.6 ps at FF inside `u_tile_3` in flat timing; port skew reads 41.2 ps against 44.4 ps.
+- The tile's views, which the top's flow reads, still carry no OCV on their delay arcs; they change with the next build of the top.
+- The macro's views read hold on the AHB inputs up to 8.7 ps kinder than flat at FF (`doc/integration.rst`, Estimates).
+- SRAM timing rests on a typical-only model, so it is an estimate.
 - Mutant survivors that no port shows are listed in `doc/verification.rst`.
 
-Release 1.0 is commit f1d6559 (tag v1.0), judged in `runs/035-release.rst`.
+Release 1.0 (tag v1.0, `runs/035-release.rst`) stays buildable at its tag.
 The check tables, the tile-port slack and the open items in full are in the
-Sign-off chapter of `doc/specification.rst`.
+Sign-off chapter of `doc/specification.rst`, the hand-off in
+`doc/integration.rst`.
 
 ## Building and checking
 
