@@ -206,12 +206,10 @@ that the design as built carries and the run that covers it.
      - The integration SDCs of release 1.0 counted each port budget from a
        register that the view session picked near the mean clock arrival at
        each corner alone, with no driver on the clock pins, while sign-off
-       counts it from the register that the sign-off SDC picks. The two sets
-       of files read different margins at the same pin. With the fast
-       corner's SDC, hold from ``wgt_data[6]`` read -4.1 ps flat and -8.1 ps
-       with the fast view, where sign-off read +3.3 ps, so an SoC run with
-       the delivered files would open with a violation at the macro's pins.
-     - high
+       counts it from the register that the sign-off SDC picks. The macro's
+       sign-off and an SoC run with the hand-off read different margins at
+       the same pin.
+     - medium
      - The hand-off reads the final top with the sign-off SDC, one corner a
        session as sign-off does, to find the same register
        (``scripts/handoff_reference.tcl``), and moves each port delay by
@@ -219,8 +217,20 @@ that the design as built carries and the run that covers it.
        views' 40 ps of slew instead of the data inputs' driver, whose delay
        that arrival leaves out (specification, Port budgets).
      - ``make handoff-compare`` over every port group in func and shift at
-       SS, TT and FF, flat and with the views (runs 041 and 042)
+       SS, TT and FF, flat and with the views (runs 041 and 042); run 042's
+       reference registers are those of the top's sign-off
    * - R20
+     - With the fast corner's integration SDC of release 1.0, hold from
+       ``wgt_data[6]`` into ``u_loader/input_data[6]`` read -4.1 ps flat and
+       -8.1 ps with the fast view, where the macro's sign-off read +3.3 ps,
+       so an SoC run with the delivered files would open with a violation at
+       the macro's pins.
+     - high
+     - The reference of R19. Release 1.1 reads hold from ``wgt_data`` at FF
+       at +10.9 ps flat and +9.8 ps with the fast view.
+     - ``make handoff-compare``, which fails on any port below zero (run
+       042)
+   * - R21
      - The macro's timing views carried no OCV on their delay arcs, because
        ``write_timing_model`` leaves the derates out and only the check arcs
        were timed again with them. Hold at the outputs read 8.5 to 12.1 ps
@@ -234,7 +244,7 @@ that the design as built carries and the run that covers it.
        flow reads, keep the old form until the top is built again.
      - ``make handoff-compare``, hold to every output at FF no kinder with
        the view (runs 041 and 042)
-   * - R21
+   * - R22
      - Each input check of the macro's views was one value, setup timed at
        the 170 ps that the view allows and hold at 10 ps. Once the
        reference of R19 was corrected, setup from ``wgt_valid`` and

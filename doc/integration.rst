@@ -19,7 +19,7 @@ whole sign-off runs and the project's own checks on the final layouts,
 ``signoff run --release`` at both levels, and ``make handoff`` and ``make
 handoff-check-cases`` in the same checkout. Release 1.0 (tag v1.0, run 035)
 was the top of run 033, and its hand-off had the faults listed in the
-design review (R19 to R21).
+design review (R19 to R22).
 
 Both levels read SIGNOFF PASS in run 042, the tile with 28 checks passing
 and the top with 30, and again with ``--release``. Of the 15 steps of
@@ -618,7 +618,7 @@ Release 1.0's hand-off (run 035) counted the ports from registers picked in
 the view session, so hold from ``wgt_data[6]`` at FF read -4.1 ps flat and
 -8.1 ps with the fast view where sign-off read +3.3 ps, its outputs' hold
 read 8.5 to 12.1 ps kinder with the fast view, and its setup checks at 170
-ps read up to 40.5 ps pessimistic (design review R19 to R21).
+ps read up to 40.5 ps pessimistic (design review R19 to R22).
 
 The clock arc of the kit's clock gate carries a when condition under which,
 in shift mode, only the falling clock reaches the registers behind a gate.

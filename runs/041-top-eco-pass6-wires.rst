@@ -23,7 +23,10 @@ Changes
   and moving the load (run 039) had not.
 - Hold is repaired to ``ECO_HOLD_MARGIN`` (10 ps) at SS and FF on every
   path, not only when a path misses. It inserted 4 hold buffers (7
-  endpoints under the margin on the pass's estimates).
+  endpoints under the margin on the pass's estimates). No input port's
+  path was under the margin, so none went on an input's own path, and no
+  port missed with the views afterwards, so no other change was needed at
+  the pins.
 
 The wgt_valid path
 ------------------
@@ -112,7 +115,7 @@ read setup from ``wgt_valid`` and ``wgt_data`` at SS at -16.6 and -20.2 ps
 with the slow view, against +7.2 and +16.3 ps flat, so the setup checks
 became tables of the slew at the pin. Hold tables over the same slews read
 kinder than the one value at 10 ps on the AHB inputs (up to 9.8 ps against
-flat at FF), so hold stays one value, timed at 1 ps (design review R21).
+flat at FF), so hold stays one value, timed at 1 ps (design review R22).
 
 Not run
 -------
