@@ -84,12 +84,10 @@ for the flow's `$PYTHON_EXE`), checks that the other tools and the ASAP7
 platform are present and runs `make ci`.
 
 CI (`.ci/run`, which installs what it uses and runs `make ci`) passed with an
-empty HOME on clean clones of commit b176419 (16 steps in 25.1 minutes),
-9d25c9c (26.3 minutes), 0b9d46c (30.2 minutes), 43816ac (28.1 minutes),
-db3b189 (28.5 minutes), e252e21 (20.3 minutes), 83d4b48 (19.6 minutes) and
-72db1e0 (19.8 minutes, beside run 040's `make signoff`), the last change to
-the flow's inputs, and 4081d09 (20.2 minutes); the commits after 72db1e0
-change only documents, records, pictures and this README.
+empty HOME on a clean clone of commit 9933205, 17 steps in 19.4 minutes. The
+flow's inputs last changed in 201db82 (release 1.1), and the commits after it
+change only documents and records. Earlier clean clones passed on every
+commit that changed the flow, back to b176419.
 
 The main targets are listed below, and every target is in the
 specification's Sign-off chapter:
