@@ -86,8 +86,8 @@ platform are present and runs `make ci`.
 CI (`.ci/run`, which installs what it uses and runs `make ci`) passed with an
 empty HOME on a clean clone of commit 9933205, 17 steps in 19.4 minutes. The
 flow's inputs last changed in 201db82 (release 1.1), and the commits after it
-change only documents and records. Earlier clean clones passed on every
-commit that changed the flow, back to b176419.
+change only documents and records. Nine earlier clean clones, from b176419
+to 4081d09, passed as well.
 
 The main targets are listed below, and every target is in the
 specification's Sign-off chapter:
