@@ -41,14 +41,14 @@
       "+test=backpressure +seed=1",
       "+test=phases",
       "+test=gaps +seed=2",
-      "+test=weights",
+      "+test=weights,extremes",
       "+test=registers",
-      "+test=extremes",
       "+test=reset_compute",
       "+test=reset_ahb",
       "+test=reset_both",
       "+test=reset_sweep +seed=3",
-      "+test=back_to_back"
+      "+test=back_to_back,status_poll",
+      "+test=status_poll +period_ns=10 +hclk_half_ns=5"
     ]
   },
   "spec": "doc/specification.rst",

@@ -259,3 +259,14 @@ that the design as built carries and the run that covers it.
        flat timing puts more of it in the port's driver.
      - ``make handoff-compare`` (run 042), which lists each group that
        still reads kinder with its size
+   * - R23
+     - STATUS read BUSY and COMPUTE_RESET straight from the synchronizers,
+       while DONE and ABORTED were set from them one hclk edge later. At the
+       end of every load and layer one read returned 0x0, neither running
+       nor ended, and a compute reset read 0x8 for one cycle before 0xC.
+     - high
+     - BUSY and COMPUTE_RESET are read from registers loaded on the edge that
+       sets DONE and ABORTED. START and LOAD are still refused from the
+       synchronizers directly.
+     - status_poll at the func periods and at 10 ns, and the end of every
+       operation in the other runs, where BUSY must not fall before DONE

@@ -259,15 +259,18 @@ clk and hclk are asynchronous and may come from unrelated sources. Only
 configuration, status and reset state cross between them, through two-flop
 synchronizers and the request and acknowledge handshake of ``cva_cdc``. The
 sign-off check ``crossings`` finds 287 crossings, rst_n included, each with
-its scheme (run 042). The macro bounds the crossing paths inside itself, and
-the SoC needs no timing relation between the two clocks. The reset stretch
+its scheme (run 042). The macro bounds the crossing paths inside itself. In
+func mode clk must run at least twice as fast as hclk (Shebelle-CVA
+specification, Clocks), and hclk must not stop while a request is pending or
+an operation runs. The reset stretch
 below covers the handshake round trip with 20 clk cycles to spare at the
 specification's periods. Three hclk periods are part of that round trip, so
 the stretch (Shebelle-CVA specification, Resets) must be worked again before
 hclk runs slower than 2.5 ns in func mode.
 
 Both resets are active low and reset every register synchronously. They are
-independent and may be asserted and released in any order.
+independent and may be asserted and released in any order, except that at
+power-up hresetn must end no earlier than 5 clk cycles after rst_n falls.
 
 .. list-table::
    :header-rows: 1

@@ -261,17 +261,19 @@ Registers
 
 A transfer is NONSEQ or SEQ with cfg_hsel and cfg_hready high in the address
 phase. The slave answers OKAY with zero wait states or gives the two-cycle
-ERROR response, except on a write to CTRL. Every write to CTRL takes exactly
-one wait state, in which cfg_hreadyout and cfg_hresp are 0 and the slave
+ERROR response, except on a word write to CTRL. Every word write to CTRL takes
+exactly one wait state, in which cfg_hreadyout and cfg_hresp are 0 and the slave
 registers cfg_hwdata, and then completes with OKAY or the two-cycle ERROR.
 A refused START or LOAD is only known from the write data, and the wait state
 keeps cfg_hwdata out of the path to cfg_hreadyout, which could not meet the
 1.25 ns input and output budgets in one hclk cycle. Only word transfers
 (cfg_hsize = 3'b010) are supported, and another size gets ERROR without
 effect. Address bits [1:0] are ignored.
-cfg_hrdata is valid in the data phase of a read and 0 otherwise. A write takes
-effect at the end of its data phase, so a read in the next data phase returns
-the new value.
+cfg_hrdata carries the register in the data phase of a read that gets OKAY and
+is 0 otherwise, in an ERROR response too. cfg_hreadyout is 1 and cfg_hresp 0 in
+every cycle that is not a wait state or ERROR cycle of this slave, also while
+hresetn is asserted. A write takes effect at the end of its data phase, so a
+read in the next data phase returns the new value.
 
 .. list-table::
    :header-rows: 1
@@ -412,7 +414,11 @@ only updates IRQ_EN.
 DONE is set when an operation ends normally, which for a layer is the
 acceptance of its last vout word and for a load the write of its 2048th wgt
 word. ABORTED is set when a compute reset hits a pending or running operation.
-cfg_irq is IRQ_EN and (DONE or ABORTED), from a register.
+BUSY and COMPUTE_RESET are read from registers loaded on the hclk edge that
+sets DONE or ABORTED, so BUSY falls in the read in which DONE or ABORTED first
+reads 1, and COMPUTE_RESET rises no earlier than the ABORTED that its compute
+reset sets. cfg_irq is registered from IRQ_EN and (DONE or ABORTED), so it
+follows them by one hclk cycle.
 
 
 Streams
@@ -509,6 +515,8 @@ Requests at one register or resource
      - One wait state, then ERROR. No effect.
    * - START with ROWS odd, ROWS below 6 or STRIPS 0
      - One wait state, then ERROR. No effect. A LOAD does not check LAYER.
+   * - CTRL write of another size than word
+     - ERROR at once, without a wait state. No effect.
    * - Word read of any register, or word write to a register other than
        CTRL, at an address up to 0x30
      - OKAY with zero wait states.
@@ -579,9 +587,10 @@ the outcome of a reset that arrives at each step.
      - COMPUTE_RESET reads 1 during the reset. DONE and ABORTED keep their
        values.
 
-In all cases the engine is idle after the reset, with vin_ready, wgt_ready and
-vout_valid at 0 from the first edge of rst_c until a new START or LOAD. An
-operation written before the reset does not restart.
+In all cases the engine is idle after the reset. vin_ready, wgt_ready and
+vout_valid fall as given in the specification (Resets, Compute reset) and stay
+0 until a new START or LOAD. An operation written before the reset does not
+restart.
 
 .. list-table::
    :header-rows: 1
@@ -593,24 +602,53 @@ operation written before the reset does not restart.
      - The request is dropped. The operation runs if clk had already seen the
        request, and BUSY shows which after the reset.
    * - after clk has captured the shadow
-     - The operation runs to its end with the configuration it captured, and
-       DONE is set at the end.
+     - The operation runs to its end with the configuration it captured. DONE
+       is set at the end if it ends after hresetn is released. An operation
+       that ends while hresetn is asserted sets no DONE, and STATUS reads 0
+       after the release.
    * - while the operation runs
      - As above.
    * - while idle
      - The registers return to their reset values.
 
 In all cases DONE and ABORTED are cleared, cfg_irq falls and the configuration
-registers return to their reset values. An AHB transfer in the first hclk cycle
-after hresetn completes normally. The status synchronizers restart from 0 with
-hresetn, so STATUS shows an operation that continued through the reset from
-the third hclk cycle after hresetn is released, and in the first two cycles
-BUSY may read 0. A CTRL write whose address phase falls in the first cycle is
-decided in the third because of its wait state, so a START or LOAD always sees
-the running operation and is refused.
+registers return to their reset values. Cycles after hresetn are counted from
+the first hclk cycle after hresetn, the one that ends at the first hclk edge
+that samples hresetn high. An AHB transfer in that cycle completes normally.
+The status synchronizers restart from 0 with hresetn, so STATUS shows an
+operation that continued through the reset from the fourth hclk cycle after
+hresetn, and in the first three cycles BUSY may read 0. A CTRL write whose
+address phase falls in the first cycle is decided in the third, from the
+synchronizers directly, because of its wait state, so a START or LOAD always
+sees the running operation and is refused. This holds with the clocks related
+as the specification requires (Clocks).
 
 A vin, wgt or vout transfer offered in the first clk cycle after rst_c ends is
 not taken, because the engine is idle.
+
+Latency through the crossing
+----------------------------
+
+The bounds hold at any phase between the clocks, in func mode with the clocks
+related as the specification requires (Clocks).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Event
+     - Bound
+   * - An accepted START or LOAD raises its first vin_ready or wgt_ready
+     - Within 3 hclk and 14 clk cycles of the end of its data phase
+   * - BUSY falls and DONE is set after the last transfer of an operation
+     - Within 8 clk and 3 hclk cycles
+   * - COMPUTE_RESET reads 1 after rst_n falls
+     - Within 5 clk and 4 hclk cycles
+   * - COMPUTE_RESET reads 0 again after rst_n rises
+     - After 32 clk cycles at the earliest and within 38 clk and 4 hclk
+       cycles (within 2 clk and 4 hclk cycles in test mode)
+   * - vin_ready, wgt_ready and vout_valid are 0 after rst_n falls
+     - From the fifth clk edge at the latest
 
 Free order
 ----------
@@ -623,4 +661,7 @@ The order is free in these cases:
 - vout_ready may follow any pattern.
 - The relative timing of the vin and vout streams within a layer, which the
   credits and the line buffer absorb.
-- The two resets may be asserted and released in any order.
+- The two resets may be asserted and released in any order, except at
+  power-up. There hresetn must end no earlier than 5 clk cycles after rst_n
+  falls, or STATUS may show DONE or ABORTED from the clk side's undefined
+  state.

@@ -479,6 +479,9 @@ The 18 macros cover 25,900 um2. All are single-port, synchronous and clocked by
 clk, with one access a cycle. A write with ce_in and we_in replaces the word
 and leaves rd_out unchanged. A read with ce_in alone updates rd_out after the
 edge, and rd_out holds while ce_in is 0. No initial contents are relied on.
+The weight banks keep their contents through either reset, so a layer after a
+reset can use the weights loaded before it, except the set that a load dropped
+by a compute reset was writing.
 
 The simulation models in the kit cannot be used, because fakeram_256x128 ORs
 each write into the old word and fakeram7_64x256 is an empty stub. Simulation
@@ -516,6 +519,12 @@ check. Uncertainty is 27 ps for setup and 8 ps for hold in both modes, with 5%
 OCV on cells and nets. Setup is signed off at SS (0.63 V, 100 C) and hold at SS
 and FF.
 
+The outcomes and latencies of the interface document hold in func mode with
+clk at least twice as fast as hclk, which leaves room for a late synchronizer
+edge (2.8 times at the rated periods). With clk much slower, a request taken
+just before hresetn can be overtaken by the next one. hclk must not stop while
+a request is pending or an operation runs, because DONE is set from hclk.
+
 
 Resets
 ======
@@ -531,9 +540,11 @@ rst_n is asynchronous. It is synchronized into clk by two flops and then
 stretched. The compute reset rst_c is asserted from the first clk edge that
 sees the synchronized rst_n low until the stretch given under Minimum lengths
 has passed after it is seen high. rst_c resets all clk registers of the top
-and, through one register, drives the rst port of the tiles. While rst_c is
-asserted, vin_ready, wgt_ready and vout_valid are 0 and the output FIFO is
-empty.
+and, through one register, drives the rst port of the tiles. vin_ready,
+wgt_ready and vout_valid fall at the first clk edge that samples rst_c high, so
+a transfer can still complete at the edge at which rst_c first resets the
+engine (its word belongs to the dropped operation). They stay 0 and the output
+FIFO stays empty while rst_c is asserted.
 
 A reset of clk alone drops a pending or running operation and sets ABORTED.
 COMPUTE_RESET reads 1 while hclk sees the reset, and START and LOAD get an
@@ -550,7 +561,8 @@ AHB inputs. It resets all hclk registers except the shadow configuration. A
 reset of hclk alone returns the registers to their reset values, clears DONE
 and ABORTED, drops cfg_irq and drops the request. A layer or load that the clk
 side has already accepted runs to its end, STATUS.BUSY shows it after the
-reset, and DONE is set when it ends. The shadow keeps its contents, so the clk
+reset, and DONE is set when it ends. If it ends while hresetn is asserted, no
+DONE is set and STATUS reads 0 after the release. The shadow keeps its contents, so the clk
 side captures either the whole old or the whole new configuration. The outcome
 at each step of a transfer between the clocks is given in the Shebelle-CVA
 interface document.
@@ -560,7 +572,9 @@ Both resets
 
 When both resets are asserted, both domains return to their reset state and any
 operation is dropped. After both have ended the engine is idle and the
-registers hold their reset values. ABORTED is set only when the hclk side,
+registers hold their reset values. At power-up the clk side is undefined until
+the compute reset has acted, so hresetn must end no earlier than 5 clk cycles
+after rst_n falls, or STATUS may show DONE or ABORTED from that state. ABORTED is set only when the hclk side,
 after its reset had ended, saw the compute reset while BUSY was 1.
 
 Test mode

@@ -82,8 +82,8 @@ Runs
 ====
 
 The twelve runs are listed in ``designs/cva_top.json`` and
-``designs/cva_tile.json``. Sign-off measured 23.8 s of simulation for the
-twelve together, against a budget of 40 s.
+``designs/cva_tile.json``. A run that names several tests, separated by commas,
+runs them in turn.
 
 .. list-table::
    :header-rows: 1
@@ -107,20 +107,20 @@ twelve together, against a budget of 40 s.
    * - test=gaps seed=2
      - workload
      - Long gaps (200 to 1500 cycles) and short ones on vin and wgt
-   * - test=weights
+   * - test=weights,extremes
      - weights
      - Set 1 loaded into LSET 0 and overwritten by set 0, set 1 into LSET 1,
        then layers with WSET 1 and WSET 0 at R = 8, so all six line buffers
        are rewritten
+   * -
+     - sat_high, sat_low, shift_max, shift_zero_relu
+     - Then saturation at both ends, SHIFT = 31, SHIFT = 0 with ReLU
    * - test=registers
      - backpressure, shift_zero_relu
      - Reset values, every field, address decoding, transfer sizes, idle
        cycles, wait states of another slave, bursts, the CTRL wait state,
        refused requests, invalid layer shapes, W1C and cfg_irq, writes right
        after START and transfers in the first cycle after hresetn
-   * - test=extremes
-     - sat_high, sat_low, shift_max, shift_zero_relu
-     - Saturation at both ends, SHIFT = 31, SHIFT = 0 with ReLU
    * - test=reset_compute
      - backpressure, shift_zero_relu
      - rst_n of 3 cycles in mid-layer with words waiting in the output FIFO,
@@ -140,10 +140,19 @@ twelve together, against a budget of 40 s.
      - rst_n at each of 33 clk offsets (-5 to 27) around the START
        handshake, with the first block of a following layer checked each
        time, and hresetn 0 to 8 hclk cycles after START
-   * - test=back_to_back
+   * - test=back_to_back,status_poll
      - backpressure, shift_zero_relu
      - Configuration writes during a layer, LOAD and START right after DONE,
-       the second layer with the new configuration
+       the second layer with the new configuration, then status_poll
+   * - test=status_poll period_ns=10 hclk_half_ns=5
+     - shift_zero_relu
+     - STATUS read in every hclk cycle across the end of a load, the end of a
+       layer and a load dropped by rst_n for 3 clk cycles. Every read is BUSY,
+       then DONE (or ABORTED with COMPUTE_RESET, then ABORTED), in that order,
+       and the reads must cover the change. It runs at the func periods after
+       back_to_back and alone with both clocks at 10 ns. On RTL that reads
+       BUSY straight from the synchronizer both runs fail at the end of the
+       load (reads 1 1 1 1 0 2).
 
 
 Tile testbench

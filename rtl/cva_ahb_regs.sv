@@ -130,9 +130,13 @@ module cva_ahb_regs (
   assign op_load = load_bit;
 
   // control and status
+  // BUSY and COMPUTE_RESET are read from registers loaded on the edge that sets DONE or
+  // ABORTED, so that one read never shows BUSY gone without the outcome of the operation
   logic irq_enable;
+  logic status_busy;
   logic status_done;
   logic status_aborted;
+  logic status_compute_reset;
   logic status_write;
 
   assign status_write = write_allowed & (data_index == INDEX_STATUS);
@@ -140,13 +144,17 @@ module cva_ahb_regs (
   always_ff @(posedge hclk) begin
     if (hreset) begin
       irq_enable <= 1'b0;
+      status_busy <= 1'b0;
       status_done <= 1'b0;
       status_aborted <= 1'b0;
+      status_compute_reset <= 1'b0;
       cfg_irq <= 1'b0;
     end else begin
       if (ctrl_accepted) begin
         irq_enable <= ctrl_value[2];
       end
+      status_busy <= busy_h | op_request;
+      status_compute_reset <= compute_reset_h;
       if (done_set_h) begin
         status_done <= 1'b1;
       end else if (status_write && cfg_hwdata[1]) begin
@@ -248,7 +256,7 @@ module cva_ahb_regs (
   always_comb begin
     case (data_index)
       INDEX_CTRL:   read_value = {29'd0, irq_enable, 2'd0};
-      INDEX_STATUS: read_value = {28'd0, compute_reset_h, status_aborted, status_done, busy_h};
+      INDEX_STATUS: read_value = {28'd0, status_compute_reset, status_aborted, status_done, status_busy};
       INDEX_LAYER:  read_value = {16'd0, layer_strips, layer_rows};
       INDEX_POST:   read_value = {7'd0, post_lset, 7'd0, post_wset, 7'd0, post_relu, 3'd0, post_shift};
       INDEX_ID:     read_value = ID_VALUE;

@@ -38,8 +38,9 @@ module cva_top_tb;
   localparam int RESPONSE_NONE = 3;
   localparam int RESPONSE_SETTLING = 4;
 
-  // hclk cycles after hresetn in which the status synchronizers settle
+  // hclk cycles after hresetn in which the status synchronizers settle, and one more for the STATUS read
   localparam int SETTLING_CYCLES = 2;
+  localparam int STATUS_SETTLING_CYCLES = 3;
   localparam int NOT_DECIDED = 1 << 30;
 
   localparam int ENTRY_TRANSFER = 0;
@@ -130,11 +131,13 @@ module cva_top_tb;
 
   // run settings
   string test_name;
+  int first;
   int seed;
   real clk_period;
   real clk_high;
   real clk_low;
   real hclk_phase;
+  real hclk_half;
   logic failed;
   logic bench_started = 1'b0;
 
@@ -207,10 +210,12 @@ module cva_top_tb;
     hclk = 0;
     phase_seed = 0;
     void'($value$plusargs("seed=%d", phase_seed));
+    hclk_half = 1.25;
+    void'($value$plusargs("hclk_half_ns=%f", hclk_half));
     hclk_phase = 0.37 + 0.137 * real'(phase_seed % 7);
     #(hclk_phase);
     forever begin
-      #1.25;
+      #(hclk_half);
       hclk = ~hclk;
     end
   end
@@ -321,7 +326,6 @@ module cva_top_tb;
   int data_entry;
   int data_cycle;
   int data_waits;
-  logic data_wait_optional;
   int cycles_after_reset;
   int hold_left;
   int pause_left;
@@ -357,7 +361,7 @@ module cva_top_tb;
 
     // BUSY and COMPUTE_RESET are not yet valid while the synchronizers settle after hresetn
     mask = batch_rdata_mask[entry];
-    if (!batch_write[entry] && batch_address[entry][11:2] == ADDRESS_STATUS[11:2] && batch_decided[entry] <= SETTLING_CYCLES) begin
+    if (!batch_write[entry] && batch_address[entry][11:2] == ADDRESS_STATUS[11:2] && batch_decided[entry] <= STATUS_SETTLING_CYCLES) begin
       mask = mask & ~(STATUS_BUSY | STATUS_COMPUTE_RESET);
     end
     if (response == RESPONSE_OKAY && !batch_write[entry] && ((data ^ batch_expect_rdata[entry]) & mask) != 0) begin
@@ -466,9 +470,6 @@ module cva_top_tb;
                        sampled_readyout, resp_early, sampled_resp));
       end
       if (data_entry >= 0) begin
-        if (data_cycle == 0 && data_wait_optional && !sampled_readyout && !sampled_resp) begin
-          data_waits = 1;
-        end
         if (data_cycle < data_waits) begin
           if (sampled_readyout || sampled_resp) begin
             fail($sformatf("%s: data-phase cycle %0d has hreadyout %0d hresp %0d, expected the wait state of a CTRL write",
@@ -510,9 +511,7 @@ module cva_top_tb;
           data_cycle = 0;
 
           // a word write to CTRL takes exactly one wait state, every other transfer none
-          // a CTRL write of another size gets ERROR, and may take the wait state or not
           data_waits = ctrl_write_entry(address_entry) && batch_size[address_entry] == 3'b010 ? 1 : 0;
-          data_wait_optional = ctrl_write_entry(address_entry) && batch_size[address_entry] != 3'b010;
         end else begin
           complete_entry(address_entry, RESPONSE_NONE, 32'h0);
           previous_address_entry = address_entry;
@@ -1008,9 +1007,7 @@ module cva_top_tb;
   task automatic wait_operation_end(string label, int timeout_reads);
     logic [31:0] status;
     int reads;
-    int idle_reads;
     reads = 0;
-    idle_reads = 0;
     forever begin
       read_status(status);
       if ((status & (STATUS_ABORTED | STATUS_COMPUTE_RESET)) != 0) begin
@@ -1023,10 +1020,7 @@ module cva_top_tb;
         break;
       end
       if ((status & STATUS_BUSY) == 0) begin
-        idle_reads++;
-        if (idle_reads > 2) begin
-          fail($sformatf("%s: BUSY fell without DONE", label));
-        end
+        fail($sformatf("%s: STATUS 0x%08h, BUSY fell without DONE", label, status));
       end
       reads++;
       if (reads > timeout_reads) begin
@@ -1810,6 +1804,122 @@ module cva_top_tb;
     check_irq(0, "after DONE clear");
   endtask
 
+  // STATUS in every hclk cycle across the end of an operation
+  // each read must be one of the steps in order, and the reads must cover the first two
+  task automatic poll_status(logic [31:0] first, logic [31:0] second, logic [31:0] third, string label);
+    logic [31:0] steps[3];
+    int step;
+    int seen;
+    string trace;
+    batch_begin(label);
+    for (int i = 0; i < BATCH_SIZE; i++) begin
+      add_read(ADDRESS_STATUS, 32'h0, 32'h0, RESPONSE_OKAY);
+    end
+    batch_run();
+
+    steps[0] = first;
+    steps[1] = second;
+    steps[2] = third;
+    step = 0;
+    seen = 0;
+    trace = "";
+    for (int i = 0; i < BATCH_SIZE; i++) begin
+      trace = {trace, $sformatf(" %0h", batch_rdata[i])};
+    end
+    for (int i = 0; i < BATCH_SIZE; i++) begin
+      while (step < 3 && batch_rdata[i] != steps[step]) begin
+        step++;
+      end
+      if (step == 3) begin
+        fail($sformatf("%s: STATUS 0x%08h out of order, reads%s", label, batch_rdata[i], trace));
+      end
+      seen = step > seen ? step : seen;
+    end
+    if (batch_rdata[0] != first || seen < 1) begin
+      fail($sformatf("%s: the reads do not span the end of the operation, reads%s", label, trace));
+    end
+    $display("%s: reads%s", label, trace);
+  endtask
+
+  task automatic test_status_poll();
+    logic [31:0] status;
+    int reads;
+    load_case("shift_zero_relu", 0);
+    write_configuration("status_poll configuration");
+
+    // end of a load
+    arm_weights(0, SOURCE_STEADY);
+    batch_begin("LOAD");
+    add_write(ADDRESS_CTRL, CTRL_LOAD, RESPONSE_OKAY);
+    add_read(ADDRESS_STATUS, STATUS_BUSY, 32'hffff_ffff, RESPONSE_OKAY);
+    batch_run();
+    while (weight_index < WEIGHT_WORDS - 8) begin
+      @(posedge clk);
+    end
+    poll_status(STATUS_BUSY, STATUS_DONE, STATUS_DONE, "end of a load");
+    clear_status(STATUS_DONE, "load DONE clear");
+    @(posedge clk);
+    forbid_weight = 1;
+
+    // end of a layer
+    start_layer(0, 0, SOURCE_STEADY, SINK_READY, "layer");
+    wait_vout(case_vout_count - 1, 16 * case_vout_count + 20000, "layer");
+    poll_status(STATUS_BUSY, STATUS_DONE, STATUS_DONE, "end of a layer");
+    if (vin_index != vin_count || vout_index != vout_count) begin
+      fail("status_poll: the layer ended with words left");
+    end
+    clear_status(STATUS_DONE, "layer DONE clear");
+    @(posedge clk);
+    forbid_vin = 1;
+    forbid_vout = 1;
+
+    // a load dropped by rst_n for 3 clk cycles
+    arm_weights(0, SOURCE_STEADY);
+    write_register(ADDRESS_CTRL, CTRL_LOAD, RESPONSE_OKAY, "LOAD to be dropped");
+    while (weight_index < WEIGHT_WORDS / 2) begin
+      @(posedge clk);
+    end
+    fork
+      pulse_compute_reset(3);
+      poll_status(STATUS_BUSY, STATUS_ABORTED | STATUS_COMPUTE_RESET, STATUS_ABORTED, "load dropped by rst_n");
+    join
+    close_streams();
+    reads = 0;
+    forever begin
+      read_status(status);
+      if (status == STATUS_ABORTED) begin
+        break;
+      end
+      if (status != (STATUS_ABORTED | STATUS_COMPUTE_RESET)) begin
+        fail($sformatf("status_poll: STATUS 0x%08h after the dropped load", status));
+      end
+      reads++;
+      if (reads > 400) begin
+        fail("status_poll: COMPUTE_RESET did not clear");
+      end
+    end
+    clear_status(STATUS_ABORTED, "ABORTED clear");
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "backpressure": test_backpressure();
+      "phases": test_phases();
+      "gaps": test_gaps();
+      "weights": test_weights();
+      "registers": test_registers();
+      "extremes": test_extremes();
+      "reset_compute": test_reset_compute();
+      "reset_ahb": test_reset_ahb();
+      "reset_both": test_reset_both();
+      "reset_sweep": test_reset_sweep();
+      "back_to_back": test_back_to_back();
+      "status_poll": test_status_poll();
+      default: fail({"unknown test ", name});
+    endcase
+  endtask
+
   // power-on
   task automatic power_on();
     logic [31:0] status;
@@ -1910,7 +2020,6 @@ module cva_top_tb;
     data_entry = -1;
     data_cycle = 0;
     data_waits = 0;
-    data_wait_optional = 0;
     cycles_after_reset = 0;
     bus_hwdata = '0;
     readyout_early = 1;
@@ -1938,22 +2047,16 @@ module cva_top_tb;
 
     bench_started = 1;
     power_on();
-    $display("test %s, seed %0d, clk %0.3f ns, hclk phase %0.3f ns", test_name, seed, clk_high + clk_low, hclk_phase);
-    case (test_name)
-      "workload": test_workload();
-      "backpressure": test_backpressure();
-      "phases": test_phases();
-      "gaps": test_gaps();
-      "weights": test_weights();
-      "registers": test_registers();
-      "extremes": test_extremes();
-      "reset_compute": test_reset_compute();
-      "reset_ahb": test_reset_ahb();
-      "reset_both": test_reset_both();
-      "reset_sweep": test_reset_sweep();
-      "back_to_back": test_back_to_back();
-      default: fail({"unknown test ", test_name});
-    endcase
+    $display("test %s, seed %0d, clk %0.3f ns, hclk %0.3f ns, hclk phase %0.3f ns", test_name, seed, clk_high + clk_low,
+             2.0 * hclk_half, hclk_phase);
+    // a run may name several tests, separated by commas, which then run in turn
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        run_test(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
 
     // trailing words
     wait_clk(300);
