@@ -53,6 +53,15 @@ steps of `make signoff` pass, and every hand-off read-back passes and fails
 on its damaged copy. The top is run 041's, whose routed ECO pass routes the
 `wgt_valid` path's wires on M4 to M6 (setup +13.6 ps at SS, was +4.95).
 
+Commit f94c735 changed the RTL of the AHB register block: STATUS now reads
+BUSY and COMPUTE_RESET from registers loaded on the hclk edge that sets DONE or
+ABORTED, so that no read shows an operation that neither runs nor has ended
+(review row R23). The changed RTL passes the function checks of sign-off at
+both levels (design, bench, coverage and mutants, figures as in the table).
+**The layout and every layout figure above are release 1.1's, made from the
+RTL before that change.** The top is being laid out again from the changed
+RTL, and until that layout is signed off main has no layout of its own RTL.
+
 **The macro is not signed off as a whole.** Two of the project's own checks
 fail on the top and stay open in `signoff/pending`: its cell count (40,624,
 36.8% over the 29,700 derived in the specification against 10%) and its
@@ -61,7 +70,7 @@ utilization (47.3% against 46% plus one point).
 Open weaknesses:
 
 - The thinnest hold is +4.6 ps at FF on a scan input of `u_output` in sign-off and +3.6 ps at FF inside `u_tile_3` in flat timing; port skew reads 41.2 ps against 44.4 ps.
-- The tile's views, which the top's flow reads, still carry no OCV on their delay arcs; they change with the next build of the top.
+- The tile's views, which the top's flow reads, carry no OCV on their delay arcs.
 - The macro's views read hold on the AHB inputs up to 8.7 ps kinder than flat at FF (`doc/integration.rst`, Estimates).
 - SRAM timing rests on a typical-only model, so it is an estimate.
 - Mutant survivors that no port shows are listed in `doc/verification.rst`.
