@@ -6,14 +6,16 @@ CASES := $(notdir $(patsubst %/regs.hex,%,$(wildcard tests/cases/*/regs.hex)))
 
 .PHONY: ci signoff model-test cases-check cases function-tile function-top early-tile early-top floorplan-check
 
-CI_STEPS := model-test cases-check route-usage-cases keepout-cases spef-merge-cases throughput-power-cases handoff-cases four-state function-top function-tile tile-gpl early-tile floorplan-check scan-shift-tile tile-abstract top-synth early-top
+CI_STEPS := model-test cases-check route-usage-cases keepout-cases spef-merge-cases throughput-power-cases handoff-cases four-state function-top function-tile tile-gpl early-tile floorplan-check scan-shift-tile tile-abstract top-synth early-top top-floorplan floorplan-check-top
 
 # each step runs even after a failure, and the closing line counts them
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
+		start=$$SECONDS; \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+		echo "ci: $$step took $$((SECONDS - start)) s"; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

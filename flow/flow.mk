@@ -273,14 +273,15 @@ tile-port-slack:
 	done; done; done
 
 # floorplan and scan check
-# CI places the tile only, so floorplan-check holds the tile, and the top is
-# checked by floorplan-check-top once it has been placed.
+# the tile after global placement, the top at its floorplan (standard cells
+# and chains reported as not checked there), both levels in full on the final
+# layouts
 floorplan-check:
 	LEVEL=cva_tile CONFIG=$(PROJECT_ROOT)/flow/cva_tile/config.mk DATABASE=$(TILE_RESULTS)/3_3_place_gp.odb \
 	openroad -exit -no_splash $(PROJECT_ROOT)/scripts/check_floorplan.tcl
 
-floorplan-check-top:
-	LEVEL=cva_top CONFIG=$(PROJECT_ROOT)/flow/cva_top/config.mk DATABASE=$(TOP_RESULTS)/3_3_place_gp.odb \
+floorplan-check-top: top-floorplan
+	LEVEL=cva_top STAGE=floorplan CONFIG=$(PROJECT_ROOT)/flow/cva_top/config.mk DATABASE=$(TOP_RESULTS)/2_floorplan.odb \
 	openroad -exit -no_splash $(PROJECT_ROOT)/scripts/check_floorplan.tcl
 
 # the same targets on both final layouts

@@ -1,6 +1,11 @@
 set level $::env(LEVEL)
 set failures 0
 set items 0
+set unchecked 0
+
+# A floorplan database holds the macros, tap cells and grid, but no placed
+# standard cell and no scan chain yet.
+set floorplan [expr {[info exists ::env(STAGE)] && $::env(STAGE) eq "floorplan"}]
 
 proc item {name pass text} {
     global failures items
@@ -9,6 +14,12 @@ proc item {name pass text} {
         incr failures
     }
     puts [format "%-4s %-28s %s" [expr {$pass ? "ok" : "FAIL"}] $name $text]
+}
+
+proc unchecked {name text} {
+    global unchecked
+    incr unchecked
+    puts [format "%-4s %-28s %s" -- $name "not checked: $text"]
 }
 
 proc setting {name} {
@@ -79,7 +90,7 @@ proc clock_port {inst} {
 }
 
 proc check {} {
-    global level settings micron
+    global level settings micron floorplan
 
     # settings
     set settings {}
@@ -113,6 +124,8 @@ proc check {} {
     # Fill and decap cells are left out, so a final layout reads as placed.
     set used 0.0
     set unplaced 0
+    set macros 0
+    set unplaced_macros 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
@@ -121,13 +134,24 @@ proc check {} {
         if {![$inst isPlaced]} {
             incr unplaced
         }
+        if {[$master isBlock]} {
+            incr macros
+            if {![$inst isPlaced]} {
+                incr unplaced_macros
+            }
+        }
         set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
     }
     set core_area [expr {double([$core dx]) * [$core dy]}]
     set percent [expr {100.0 * $used / $core_area}]
     item utilization [expr {abs($percent - $utilization) <= 1.0}] \
         [format "%.1f%% of %.0f um2 (target %d +- 1)" $percent [microns [microns $core_area]] $utilization]
-    item placed [expr {$unplaced == 0}] "$unplaced instances unplaced"
+    if {$floorplan} {
+        item macros_placed [expr {$unplaced_macros == 0}] "$unplaced_macros of $macros macros unplaced"
+        unchecked placed "standard cells are placed after the floorplan ($unplaced instances unplaced)"
+    } else {
+        item placed [expr {$unplaced == 0}] "$unplaced instances unplaced"
+    }
     set configured [setting OUTLINE_UTILIZATION]
     item utilization_setting [expr {$configured == $utilization}] "OUTLINE_UTILIZATION $configured"
 
@@ -190,7 +214,48 @@ proc check {} {
 }
 
 proc check_top {block die core} {
-    global micron
+    global micron floorplan
+
+    # pin edges, as the interface specification assigns them
+    set edges {
+        west {vin_* wgt_*}
+        east {vout_*}
+        north {hclk hresetn cfg_*}
+        south {clk rst_n scan_en test_mode scan_in* scan_out*}
+    }
+    set counts {west 0 east 0 north 0 south 0}
+    set off {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set name [$bterm getName]
+        set expected ""
+        dict for {edge patterns} $edges {
+            foreach pattern $patterns {
+                if {[string match $pattern $name]} {
+                    set expected $edge
+                }
+            }
+        }
+        set found {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[$box xMin] == [$die xMin]} {lappend found west}
+                if {[$box xMax] == [$die xMax]} {lappend found east}
+                if {[$box yMax] == [$die yMax]} {lappend found north}
+                if {[$box yMin] == [$die yMin]} {lappend found south}
+            }
+        }
+        set found [lsort -unique $found]
+        if {$expected eq "" || $found ne $expected} {
+            lappend off "$name [expr {$expected eq "" ? "(no edge given)" : "on $found"}]"
+        } else {
+            dict incr counts $expected
+        }
+    }
+    item pin_edges [expr {![llength $off]}] \
+        "[llength $off] pins off their edge [lrange $off 0 3] (on their edge: $counts)"
 
     # keep-out
     set width [microns [$die dx]]
@@ -216,14 +281,23 @@ proc check_top {block die core} {
     item keepout_blockage $found [format "20 x 20 um hard blockage centred at (%.1f, %.1f) um" $centre_x $centre_y]
     if {$found} {
         set inside {}
+        set unplaced 0
         foreach inst [$block getInsts] {
+            if {$floorplan && ![$inst isPlaced]} {
+                incr unplaced
+                continue
+            }
             set box [$inst getBBox]
             if {[$box xMax] > [$keepout xMin] && [$box xMin] < [$keepout xMax] &&
                 [$box yMax] > [$keepout yMin] && [$box yMin] < [$keepout yMax]} {
                 lappend inside [$inst getName]
             }
         }
-        item keepout_cells [expr {![llength $inside]}] "[llength $inside] instances inside [lrange $inside 0 4]"
+        item keepout_cells [expr {![llength $inside]}] \
+            "[llength $inside] [expr {$floorplan ? "placed " : ""}]instances inside [lrange $inside 0 4]"
+        if {$floorplan} {
+            unchecked keepout_standard_cells "$unplaced standard cells are not placed yet"
+        }
         set covered {}
         foreach obstruction [$block getObstructions] {
             set box [$obstruction getBBox]
@@ -270,6 +344,13 @@ proc check_top {block die core} {
 }
 
 proc check_chains {block} {
+    global floorplan
+    if {$floorplan} {
+        unchecked scan_chains "chains are stitched in global placement"
+        unchecked scan_chain_length "chains are stitched in global placement"
+        return
+    }
+
     set flops {}
     foreach inst [$block getInsts] {
         if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -332,7 +413,7 @@ proc check_chains {block} {
     }
     set loose [llength [lmap {name seen} $flops {expr {$seen ? [continue] : $name}}]]
     if {$chains == 0} {
-        item scan_chains 1 "no chains stitched yet"
+        item scan_chains 0 "no chain stitched"
         return
     }
     item scan_chains [expr {![llength $faults] && $loose == 0}] \
@@ -343,5 +424,5 @@ proc check_chains {block} {
 if {[catch check message]} {
     item readable 0 $message
 }
-puts "$level: [expr {$items - $failures}] passed, $failures failed"
+puts "$level: [expr {$items - $failures}] passed, $failures failed[expr {$unchecked ? ", $unchecked not checked" : ""}]"
 exit [expr {$failures ? 1 : 0}]
