@@ -255,7 +255,7 @@ proc check_top {block die core} {
         }
     }
     item pin_edges [expr {![llength $off]}] \
-        "[llength $off] pins off their edge [lrange $off 0 3] (on their edge: $counts)"
+        [string trim "on their edge: $counts, off: [llength $off] [lrange $off 0 3]"]
 
     # keep-out
     set width [microns [$die dx]]
@@ -269,22 +269,26 @@ proc check_top {block die core} {
         }
     }
     set found 0
+    set centres {}
     foreach box $hard {
         set box_x [microns [expr {([$box xMin] + [$box xMax]) / 2.0}]]
         set box_y [microns [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+        lappend centres [format "(%.1f, %.1f)" $box_x $box_y]
         if {abs([microns [$box getDX]] - 20.0) <= 0.1 && abs([microns [$box getDY]] - 20.0) <= 0.1 &&
             abs($box_x - $centre_x) <= 0.5 && abs($box_y - $centre_y) <= 0.5} {
             set found 1
             set keepout $box
         }
     }
-    item keepout_blockage $found [format "20 x 20 um hard blockage centred at (%.1f, %.1f) um" $centre_x $centre_y]
-    if {$found} {
+    item keepout_blockage $found [format "20 x 20 um hard blockage centred at (%.1f, %.1f) um, hard blockages at %s" \
+        $centre_x $centre_y [expr {[llength $centres] ? [join $centres] : "none"}]]
+    if {!$found} {
+        item keepout_cells 0 "no keep-out to hold the cells to"
+        item keepout_routing 0 "no keep-out to hold the routing blockages to"
+    } else {
         set inside {}
-        set unplaced 0
         foreach inst [$block getInsts] {
             if {$floorplan && ![$inst isPlaced]} {
-                incr unplaced
                 continue
             }
             set box [$inst getBBox]
@@ -294,10 +298,7 @@ proc check_top {block die core} {
             }
         }
         item keepout_cells [expr {![llength $inside]}] \
-            "[llength $inside] [expr {$floorplan ? "placed " : ""}]instances inside [lrange $inside 0 4]"
-        if {$floorplan} {
-            unchecked keepout_standard_cells "$unplaced standard cells are not placed yet"
-        }
+            [string trim "[llength $inside] [expr {$floorplan ? "placed " : ""}]instances inside [lrange $inside 0 4]"]
         set covered {}
         foreach obstruction [$block getObstructions] {
             set box [$obstruction getBBox]
@@ -308,6 +309,9 @@ proc check_top {block die core} {
         }
         set missing [lmap layer {M1 M2 M3 M4} {expr {$layer in $covered ? [continue] : $layer}}]
         item keepout_routing [expr {![llength $missing]}] "routing blockages on [lsort -unique $covered], missing $missing"
+    }
+    if {$floorplan} {
+        unchecked keepout_standard_cells "standard cells are placed after the floorplan"
     }
 
     # tiles: two rows of four, the north row mirrored, narrow channels
