@@ -369,7 +369,16 @@ These checks are not part of sign-off. They are run through
        of its target (fill and decap left out), aspect ratio within 10%,
        routing and supply layers, pin edges, the 20 x 20 um keep-out with its
        cell and routing blockages, 8 tiles with their orientations, channels
-       of at most 12 um, and scan chains of at most 2000 flops.
+       of at most 12 um, and scan chains of at most 2000 flops. Each port of
+       the top must be on the edge that the interface gives it, and a layout
+       with no scan chain fails. The top is also checked on its floorplan
+       with the grid (``2_floorplan.odb``), where every macro must be placed.
+       Standard cells and scan chains are placed later, so those items are
+       reported there as not checked. Four edits of the top's floorplan
+       scripts each fail there: the keep-out centred at 40% of the width
+       (keepout_blockage), its M1 to M4 obstructions removed
+       (keepout_routing), tiles 4 to 7 placed in R0 (tile_orientation) and
+       the vin pins on the east edge (pin_edges).
    * - scripts/keepout_shapes.py
      - Reads the final DEF of the top with the LEFs, finds the keep-out as the
        hard placement blockage of 20 x 20 um at 45% and 55% of the die, and

@@ -81,7 +81,9 @@ tile-place:
 	$(call stamp,$(TILE_RESULTS),$(TILE_STAGES))
 
 # The views keep a stamp of the scripts and the database they came from. The
-# routed tile's views from tile-views are taken as current here as well.
+# routed tile's views from tile-views are taken as current here as well. The
+# three corners are separate sessions, so they run side by side on a third of
+# the threads each.
 TILE_VIEW_STAMP = $(TILE_VIEWS)/views.inputs
 view_sums = cd $(PROJECT_ROOT) && sha256sum flow/abstract.tcl flow/merge_view.py constraints/cva_tile.sdc $(patsubst $(PROJECT_ROOT)/%,%,$(1))
 
@@ -93,12 +95,15 @@ tile-abstract: tile-place
 		echo "tile views are up to date"; \
 	else \
 		rm -f $(TILE_VIEW_STAMP); \
-		mkdir -p $(TILE_VIEWS) && for corner in slow typical fast; do \
+		mkdir -p $(TILE_VIEWS); pids=; \
+		for corner in slow typical fast; do \
 			CORNER_NAME=$$corner PROJECT_ROOT=$(PROJECT_ROOT) FLOW_HOME=$(FLOW_HOME) \
 			DATABASE=$(TILE_RESULTS)/3_6_place_repair_timing.odb VIEWS=$(TILE_VIEWS) \
-			openroad -exit -no_splash -threads $(NUM_CORES) $(PROJECT_ROOT)/flow/abstract.tcl \
-			> $(TILE_VIEWS)/abstract_$$corner.log 2>&1 || exit 1; \
+			openroad -exit -no_splash -threads $$(( ($(NUM_CORES) + 2) / 3 )) $(PROJECT_ROOT)/flow/abstract.tcl \
+			> $(TILE_VIEWS)/abstract_$$corner.log 2>&1 & pids="$$pids $$corner:$$!"; \
 		done; \
+		failed=; for pid in $$pids; do wait $${pid#*:} || failed="$$failed $${pid%%:*}"; done; \
+		if [ -n "$$failed" ]; then echo "tile-abstract: failed at$$failed, see $(TILE_VIEWS)/abstract_*.log"; exit 1; fi; \
 		echo "$$placed" > $(TILE_VIEW_STAMP); \
 	fi
 
