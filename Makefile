@@ -6,16 +6,33 @@ CASES := $(notdir $(patsubst %/regs.hex,%,$(wildcard tests/cases/*/regs.hex)))
 
 .PHONY: ci signoff model-test cases-check cases function-tile function-top early-tile early-top floorplan-check
 
-CI_STEPS := model-test cases-check route-usage-cases keepout-cases spef-merge-cases throughput-power-cases handoff-cases four-state function-top function-tile tile-gpl early-tile floorplan-check scan-shift-tile tile-abstract top-synth early-top top-floorplan floorplan-check-top
+CI_CHECKS := model-test cases-check route-usage-cases keepout-cases spef-merge-cases throughput-power-cases handoff-cases four-state function-top function-tile
+CI_FLOW := tile-gpl early-tile floorplan-check scan-shift-tile tile-abstract top-synth early-top top-floorplan floorplan-check-top
+CI_STEPS := $(CI_CHECKS) $(CI_FLOW)
 
-# each step runs even after a failure, and the closing line counts them
+# Each step runs even after a failure, and the closing line counts them. The
+# checks on the sources and the flow share nothing, so they run side by side
+# (sign-off's 8 jobs beside the flow's 8 threads). Each step writes its own log
+# in build/ci, and the logs are printed in step order at the end.
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p build/ci; rm -f build/ci/*.log build/ci/*.result; \
+	lane() { \
+		for step; do \
+			start=$$SECONDS; \
+			if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then result=passed; else result=failed; fi; \
+			echo $$result > build/ci/$$step.result; \
+			echo "ci: $$step $$result in $$((SECONDS - start)) s"; \
+		done; \
+	}; \
+	lane $(CI_CHECKS) & checks=$$!; \
+	lane $(CI_FLOW); \
+	wait $$checks; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-		start=$$SECONDS; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		echo "ci: output of $$step"; \
+		cat build/ci/$$step.log 2>/dev/null || true; \
+		if [ "$$(cat build/ci/$$step.result 2>/dev/null)" = passed ]; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
-		echo "ci: $$step took $$((SECONDS - start)) s"; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
