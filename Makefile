@@ -7,13 +7,16 @@ CASES := $(notdir $(patsubst %/regs.hex,%,$(wildcard tests/cases/*/regs.hex)))
 .PHONY: ci signoff model-test cases-check cases function-tile function-top early-tile early-top floorplan-check
 
 CI_CHECKS := model-test cases-check route-usage-cases keepout-cases spef-merge-cases throughput-power-cases handoff-cases four-state function-top function-tile
-CI_FLOW := tile-gpl early-tile floorplan-check scan-shift-tile tile-abstract top-synth early-top top-floorplan floorplan-check-top
-CI_STEPS := $(CI_CHECKS) $(CI_FLOW)
+CI_TILE := tile-gpl early-tile floorplan-check scan-shift-tile tile-abstract
+CI_TOP := early-top top-floorplan floorplan-check-top
+CI_STEPS := $(CI_CHECKS) $(CI_TILE) top-synth $(CI_TOP)
 
 # Each step runs even after a failure, and the closing line counts them. The
-# checks on the sources and the flow share nothing, so they run side by side
-# (sign-off's 8 jobs beside the flow's 8 threads). Each step writes its own log
-# in build/ci, and the logs are printed in step order at the end.
+# checks on the sources, the tile's flow and the top's synthesis share no
+# results, so they run side by side (sign-off's 8 jobs, the flow's 8 threads
+# and one for synthesis), and the top's floorplan follows once the tile's
+# views and the netlist are there. Each step writes its own log in build/ci,
+# and the logs are printed in step order at the end.
 ci:
 	@mkdir -p build/ci; rm -f build/ci/*.log build/ci/*.result; \
 	lane() { \
@@ -25,7 +28,10 @@ ci:
 		done; \
 	}; \
 	lane $(CI_CHECKS) & checks=$$!; \
-	lane $(CI_FLOW); \
+	lane top-synth & synthesis=$$!; \
+	lane $(CI_TILE); \
+	wait $$synthesis; \
+	lane $(CI_TOP); \
 	wait $$checks; \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
