@@ -1421,8 +1421,8 @@ Make targets
        SS and FF in both modes
    * - ``make floorplan-check``, ``floorplan-check-top``,
        ``floorplan-check-final``
-     - floorplan, pin, keep-out and scan targets on the placed or final
-       levels
+     - floorplan, pin, keep-out and scan targets on the placed tile, on the
+       top's floorplan with its grid (in CI) and on both final levels
    * - ``make four-state``, ``scan-shift-final``, ``vt-share-final``,
        ``cell-count-final``, ``keepout-check``, ``route-usage``
      - the project's own checks of what sign-off does not measure
