@@ -93,10 +93,11 @@ for the flow's `$PYTHON_EXE`), checks that the other tools and the ASAP7
 platform are present and runs `make ci`.
 
 CI (`.ci/run`, which installs what it uses and runs `make ci`) passed with an
-empty HOME on a clean clone of commit 9933205, 17 steps in 19.4 minutes. The
-flow's inputs last changed in 201db82 (release 1.1), and the commits after it
-change only documents and records. Nine earlier clean clones, from b176419
-to 4081d09, passed as well.
+empty HOME on a clean clone of commit b6cca03, 19 steps in 17.5 minutes, while
+an 8-thread flow run shared the machine. The checks on the sources, the tile's
+flow and the top's synthesis run side by side, and the top is then built
+through its floorplan and grid and held to its floorplan targets and pin
+edges (`floorplan-check-top`).
 
 The main targets are listed below, and every target is in the
 specification's Sign-off chapter:
