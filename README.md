@@ -59,8 +59,12 @@ ABORTED, so that no read shows an operation that neither runs nor has ended
 (review row R23). The changed RTL passes the function checks of sign-off at
 both levels (design, bench, coverage and mutants, figures as in the table).
 **The layout and every layout figure above are release 1.1's, made from the
-RTL before that change.** The top is being laid out again from the changed
-RTL, and until that layout is signed off main has no layout of its own RTL.
+RTL before that change.** Run 043 (`runs/043-status-registers-rebuild.rst`)
+built the tile again from an empty build cache, to the same sign-off figures,
+and the top from the changed RTL through its global route. The top's detailed
+route, its ECO passes and its sign-off have not been made, so main has no
+signed-off layout of its own RTL, and the ECO scripts of release 1.1 have not
+yet been judged against the new top.
 
 **The macro is not signed off as a whole.** Two of the project's own checks
 fail on the top and stay open in `signoff/pending`: its cell count (40,624,
@@ -94,7 +98,8 @@ platform are present and runs `make ci`.
 
 CI (`.ci/run`, which installs what it uses and runs `make ci`) passed with an
 empty HOME on a clean clone of commit b6cca03, 19 steps in 17.5 minutes, while
-an 8-thread flow run shared the machine. The checks on the sources, the tile's
+an 8-thread flow run shared the machine. The commits after it change only
+the README and run records. The checks on the sources, the tile's
 flow and the top's synthesis run side by side, and the top is then built
 through its floorplan and grid and held to its floorplan targets and pin
 edges (`floorplan-check-top`).
