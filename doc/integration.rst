@@ -19,7 +19,12 @@ whole sign-off runs and the project's own checks on the final layouts,
 ``signoff run --release`` at both levels, and ``make handoff`` and ``make
 handoff-check-cases`` in the same checkout. Release 1.0 (tag v1.0, run 035)
 was the top of run 033, and its hand-off had the faults listed in the
-design review (R19 to R22).
+design review (R19 to R22). In both releases STATUS can read BUSY 0 with
+neither DONE nor ABORTED for one hclk cycle at the end of an operation, and
+COMPUTE_RESET 1 before ABORTED (review row R23). A driver of these releases
+reads STATUS again when BUSY reads 0 without an outcome. The RTL of commit
+f94c735 removes this and matches the interface document, and a macro built
+from it has not been handed off yet.
 
 Both levels read SIGNOFF PASS in run 042, the tile with 28 checks passing
 and the top with 30, and again with ``--release``. Of the 15 steps of
