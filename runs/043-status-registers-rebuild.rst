@@ -42,7 +42,8 @@ global placement   21:26            27.1 min
 placement          21:30            3.3 min
 tree               21:47            16.8 min         9.1 min (038)
 global route       22:30            43.1 min         41.1 min (038)
-detailed route     (see below)                       76.4 min (038), 56 (031)
+detailed route     00:51            134.9 min        76.4 min (038), 56 (031)
+final report, GDS  00:59            8 min            10.1 min (038)
 =================  ===============  ===============  ========================
 
 The global-route stage repaired 499 slew nets with 658 buffers, left setup at
@@ -56,16 +57,32 @@ The global-route stage repaired 499 slew nets with 658 buffers, left setup at
         final |      96 |     120 |       35 |      0 |    17 |    -0.0% |  -25.650 |   -15897.5 |     -194.7 |     10 | u_loader/word_count\[7\]$_SDFFE_PP0P_/D
     [INFO RSZ-0032] Inserted 705 hold buffers.
 
-Detailed routing began at 22:36. Its first pass left 7,527 violations after
-46 min (run 038: 11,515), and the next pass, at 0:09, was at 80% with 3,021.
-Both passes ran about twice as long as in run 038, on the same 8 threads.
+Detailed routing ran from 22:36 to 00:51 and left no violation: 7,527 after
+its first pass (run 038: 11,515), 1,108 after the second, then 534, 6, 1 and
+0, with a peak of 26.4 GB. The first two passes took 46 and 57 min, about
+twice as long as in run 038 on the same 8 threads. The flow's final report
+on the routed top before its ECO (``6_finish.rpt``, both corners loaded):
+
+=====================================  ===================  ===================
+                                       run 038              this run
+=====================================  ===================  ===================
+setup, worst and total                 -58.4 ps, -127.0 ps  -52.3 ps, -311.5 ps
+worst setup path                                            ``u_broadcast``
+                                                            west_data[470] to
+                                                            ``u_tile_4``
+hold, worst                            -48.6 ps             -44.5 ps
+                                       (``wgt_data[32]``)   (``vin_valid``)
+max slew violations                    28                   26
+=====================================  ===================  ===================
+
+ECO pass 1 started at 00:59 from this database.
 
 Not run
 -------
 
-The detailed route had not ended when this record was written, and ECO
-passes 1 to 6, the top's sign-off run, flat timing, the hand-off and
-``make signoff`` have not been run on the changed RTL. The top at f94c735
+ECO passes 1 to 6, the top's sign-off run, flat timing, the hand-off and
+``make signoff`` have not been run on the changed RTL. Pass 1 was running
+when this record was written, and a pass that does not end leaves nothing. The top at f94c735
 therefore has no layout or sign-off of its own, and the figures in the
 README, the Sign-off chapter of the specification and the integration notes
 remain release 1.1's (run 042, RTL before the change). The stages that ended

@@ -42,4 +42,4 @@ run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 041,cva_top,"ECO pass 6 again, whole sign-off",13.6,0.0,4.6,0,0,5669.5,40624,"pass 6 again from pass 5 (make top-eco, 05:41 to 06:43 UTC): the two long wgt_valid wires made again under new names so the global router routes them on M4-M7 (trial g47 on pass 5's database: only a connection change re-routes a net), hold repaired to 10 ps on every path (4 hold buffers); the wires now on M4 to M6, 27.7 and 14.3 ps at SS (47.4 and 27.1 in run 039), the path +41.9 ps (+5.0); DRT 48.1 min; top SIGNOFF PASS (30): setup +13.6 ps SS, hold +4.58 ps FF, port skew 41.2 ps, power 303.4 mW, IR 1.125%; make handoff on this top: no port misses with the views or flat; cells 40,624 (+36.8% over the derived plan of 29,700) and utilization 47.31% stay open"
 042,cva_top,"release 1.1, clean checkout",13.6,0.0,4.6,0,0,5669.5,40624,"release 1.1 (tag v1.1, 201db82): make signoff from a clean checkout in 89.1 min, every flow stage taken from the build cache; tile SIGNOFF PASS (28), top SIGNOFF PASS (30), and again with --release (tile 15.7 min, top 47.2 min); flat timing passes (setup +12.8 ps SS, hold +3.6 ps FF); 13 of 15 steps pass, cell-count-final (+36.8% over the derived 29,700) and floorplan-check-final (47.3%) fail (open); make handoff 9.9 min: every read-back passes, no port misses with the views or flat at SS, TT, FF in both modes, 17 groups kinder with the views (AHB input hold up to 8.7 ps, vin_data setup 0.2 ps, rst_n in shift); handoff-check-cases: each read-back fails on its damaged copy"
 043,cva_tile,final (GDS),23.9,0.0,8.9,0,0,3878.8,29932,"built again from an empty build cache with the inputs of run 030; sign-off PASS (28) with the same figures and the record check passing; detailed routing 54.1 min on a shared machine"
-043,cva_top,global route,-25.7,-15897.5,10.0,0,,,40141,"RTL of f94c735 (STATUS registers), every stage from an empty build cache: 658 slew buffers, 705 hold buffers at the global route; detailed route started at 22:36 UTC, 7527 violations after its first pass; ECO passes and sign-off not run"
+043,cva_top,routed (before ECO),-52.3,-311.5,-44.5,0,0,,,"RTL of f94c735 (STATUS registers), every stage from an empty build cache: 658 slew buffers and 705 hold buffers at the global route (setup -25.7 ps there), detailed route 134.9 min to no violation (7527, 1108, 534, 6, 1, 0), 26 slew violations; ECO passes and sign-off not run"

@@ -61,8 +61,9 @@ both levels (design, bench, coverage and mutants, figures as in the table).
 **The layout and every layout figure above are release 1.1's, made from the
 RTL before that change.** Run 043 (`runs/043-status-registers-rebuild.rst`)
 built the tile again from an empty build cache, to the same sign-off figures,
-and the top from the changed RTL through its global route. The top's detailed
-route, its ECO passes and its sign-off have not been made, so main has no
+and the top from the changed RTL through detailed routing, with no routing
+violation and setup at -52.3 ps before its ECO. The top's ECO passes and its
+sign-off have not been made, so main has no
 signed-off layout of its own RTL, and the ECO scripts of release 1.1 have not
 yet been judged against the new top.
 
