@@ -113,6 +113,10 @@ tile-abstract: tile-place
 # come from the routed tile (tile-views).
 TOP_CORES = 8
 top_flow = $(call orfs,cva_top) NUM_CORES=$(TOP_CORES)
+# The post-route ECO passes run alone on the machine after the tile is
+# done, most of each in detailed routing, and take 14 threads, always 14.
+TOP_ECO_CORES = 14
+top_eco_flow = $(call orfs,cva_top) NUM_CORES=$(TOP_ECO_CORES)
 TOP_FINAL = $(TOP_ECO_RESULTS)/6_final
 TOP_SIGNOFF = build/signoff/top-full
 
@@ -197,11 +201,11 @@ sums=$$( (cd / && sha256sum $(3)/6_1_fill.odb $(3)/6_1_fill.sdc $(TOP_RESULTS)/6
 	cp $(3)/6_1_fill.odb $$results/6_0_eco_in.odb; \
 	cp $(3)/6_1_fill.sdc $$results/6_0_eco_in.sdc; \
 	cp $(TOP_RESULTS)/6_final.sdc $$results/6_final.sdc; \
-	$(top_flow) FLOW_VARIANT=$(2) $(TOP_ECO_SETTINGS) ECO_PASS=$(1) RUN_LOG_NAME_STEM=6_0_eco \
+	$(top_eco_flow) FLOW_VARIANT=$(2) $(TOP_ECO_SETTINGS) ECO_PASS=$(1) RUN_LOG_NAME_STEM=6_0_eco \
 		RUN_SCRIPT=$(PROJECT_ROOT)/flow/cva_top/eco.tcl run; \
 	grep -q '^eco: done' $(PROJECT_ROOT)/build/cva_top/logs/asap7/cva_top/$(2)/6_0_eco.log \
 		|| { echo "top-eco pass $(1): the ECO did not finish"; exit 1; }; \
-	if [ $(1) = 5 ]; then $(top_flow) FLOW_VARIANT=$(2) do-6_report do-gds || exit 1; fi; \
+	if [ $(1) = 5 ]; then $(top_eco_flow) FLOW_VARIANT=$(2) do-6_report do-gds || exit 1; fi; \
 	echo "$$sums" > $$results/$(4).inputs
 endef
 
@@ -238,11 +242,11 @@ top-eco: top-eco5
 	cp $(TOP_ECO5_RESULTS)/6_1_fill.odb $$results/6_0_eco_in.odb; \
 	cp $(TOP_ECO5_RESULTS)/6_1_fill.sdc $$results/6_0_eco_in.sdc; \
 	cp $(TOP_RESULTS)/6_final.sdc $$results/6_final.sdc; \
-	$(top_flow) FLOW_VARIANT=eco6 $(TOP_ECO6_SETTINGS) RUN_LOG_NAME_STEM=6_0_eco \
+	$(top_eco_flow) FLOW_VARIANT=eco6 $(TOP_ECO6_SETTINGS) RUN_LOG_NAME_STEM=6_0_eco \
 		RUN_SCRIPT=$(PROJECT_ROOT)/flow/cva_top/eco_routed.tcl run; \
 	grep -q '^eco: done' $(PROJECT_ROOT)/build/cva_top/logs/asap7/cva_top/eco6/6_0_eco.log \
 		|| { echo "top-eco pass 6: the ECO did not finish"; exit 1; }; \
-	$(top_flow) FLOW_VARIANT=eco6 do-6_report do-gds || exit 1; \
+	$(top_eco_flow) FLOW_VARIANT=eco6 do-6_report do-gds || exit 1; \
 	echo "$$sums" > $$results/6_final.gds.inputs
 
 top-signoff: top-eco
