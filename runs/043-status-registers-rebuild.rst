@@ -75,17 +75,55 @@ hold, worst                            -48.6 ps             -44.5 ps
 max slew violations                    28                   26
 =====================================  ===================  ===================
 
-ECO pass 1 started at 00:59 from this database.
+ECO pass 1 started at 00:59 from this database and stopped when its session
+ended. ``make top-eco`` was started again at 01:23 UTC, after commit c984280
+gave the ECO passes 14 threads (``TOP_ECO_CORES``): the tile was done, the
+passes had the machine to themselves, and most of each is detailed routing.
+The base stages were taken from their stamps.
+
+After ECO pass 1
+----------------
+
+Pass 1 ran from 01:23 to 03:18 UTC (115 min, of which detailed routing 96
+min: 11,597 violations after its first iteration, then 1,049, 566, 12 and 0,
+the first two iterations 36 and 40 min, peak 29.9 GB). On 14 threads it
+took longer than run 038's pass 1 did on 8 (95 min): this machine's
+detailed routing is slower, as the base run's was. The pass's own timing
+(``eco1/6_0_eco.log``, both corners) and ``scripts/size/breakdown.tcl`` on
+``eco1/6_1_fill.odb``, against run 038's pass 1:
+
+=====================================  ===================  ===================
+                                       run 038, pass 1      this run, pass 1
+=====================================  ===================  ===================
+before: setup, hold                    -58.3 ps, -24.9 ps   -52.3 ps, -30.0 ps
+estimated after repair: setup, hold                         -5.5 ps, +10.0 ps
+after: setup (total)                   -7.8 ps (-58.7)      -64.3 ps (-358.3)
+after: hold (total)                    -56.4 ps (-2,096.9)  -44.1 ps (-2,668.4)
+after: max slew violations             15                   17
+cells                                  40,233 / 5,629.6     40,922 / 5,697.3
+                                       um2                  um2
+hold cells                             3,431 / 324.4 um2    4,182 / 406.2 um2
+=====================================  ===================  ===================
+
+The worst setup after the pass is the output ``scan_out[21]`` (-64.3 ps),
+whose driver the pass gave three repeaters over 391 um: the routed slew at
+the repeater ``wire36085`` reads 744 ps and at ``scan_out_buffer_21`` 689 ps.
+Then come ``u_share_adder/pair_sum[0][42]`` and its neighbours (-58.9 to
+-29.7 ps). Five of the 17 slew violations are ``u_tile_4/bc_data`` bits 442
+to 503 at 782 to 878 ps, the pins that run 038's pass 2 buffered. Hold is
+worst on the weight input registers ``u_loader/input_data[]`` (-44.1 ps), to
+which pass 4 gives a clock branch of their own.
 
 Not run
 -------
 
-ECO passes 1 to 6, the top's sign-off run, flat timing, the hand-off and
-``make signoff`` have not been run on the changed RTL. Pass 1 was running
-when this record was written, and a pass that does not end leaves nothing. The top at f94c735
-therefore has no layout or sign-off of its own, and the figures in the
-README, the Sign-off chapter of the specification and the integration notes
-remain release 1.1's (run 042, RTL before the change). The stages that ended
-keep their stamps in the cache (``flow/stamps.sh`` stamps a result that an
-interrupted run left from the sums that run started from), so the next
-``make top-eco`` goes on from the first stage that did not end.
+ECO passes 2 to 6, the top's sign-off run, flat timing, the hand-off and
+``make signoff`` have not been run on the changed RTL. Pass 2 was running
+when this part of the record was written, and a pass that does not end
+leaves nothing. The top at f94c735 and later therefore has no signed-off
+layout of its own, and the figures in the README, the Sign-off chapter of
+the specification and the integration notes remain release 1.1's (run 042,
+RTL before the change). The stages and passes that ended keep their stamps
+in the cache (``flow/stamps.sh`` stamps a result that an interrupted run left
+from the sums that run started from), so the next ``make top-eco`` goes on
+from the first one that did not end.
