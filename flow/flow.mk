@@ -187,10 +187,15 @@ TOP_ECO_SCRIPTS = $(PROJECT_ROOT)/flow/cva_top/eco.tcl $(PROJECT_ROOT)/flow/port
 	$(PROJECT_ROOT)/flow/port_registers.tcl $(PROJECT_ROOT)/flow/port_clock_sizing.tcl \
 	$(PROJECT_ROOT)/flow/port_branches.tcl $(PROJECT_ROOT)/flow/spef_merge.py \
 	$(PROJECT_ROOT)/$(TOP_CONFIG) $(PROJECT_ROOT)/flow/cva_top/final_report.tcl
+# Passes 1 and 2 read neither the clock sizing (pass 3 on) nor the branches
+# and the estimate merge (pass 4 on), so their sums leave those out.
+TOP_ECO_SCRIPTS_EARLY = $(filter-out $(PROJECT_ROOT)/flow/port_clock_sizing.tcl \
+	$(PROJECT_ROOT)/flow/port_branches.tcl $(PROJECT_ROOT)/flow/spef_merge.py,$(TOP_ECO_SCRIPTS))
 
 # $(call eco_pass,pass,variant,input results folder,stamp file)
 define eco_pass
-sums=$$( (cd / && sha256sum $(3)/6_1_fill.odb $(3)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_SCRIPTS) \
+sums=$$( (cd / && sha256sum $(3)/6_1_fill.odb $(3)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc \
+		$(if $(filter 1 2,$(1)),$(TOP_ECO_SCRIPTS_EARLY),$(TOP_ECO_SCRIPTS)) \
 		| sed 's|  /.*/|  |'; echo '$(TOP_ECO_SETTINGS) ECO_PASS=$(1)') | sha256sum | cut -c1-64); \
 	results=$(PROJECT_ROOT)/build/cva_top/results/asap7/cva_top/$(2); \
 	if [ -f $$results/$(4) ] && [ "$$(cat $$results/$(4).inputs 2>/dev/null)" = "$$sums" ]; then \

@@ -132,13 +132,19 @@ proc sizing_report {label offsets} {
 # the buffer's input pin and output pin become one internal node, so the
 # wire from the input net to the buffer and on from the buffer to the leaf
 # stays as extracted. Coupling that other nets name on the joined net is
-# left out. Every name must be in the file's name map.
+# left out. Every name must be in the file's name map. The database and
+# write_spef escape names each in their own way (the SPEF escapes '.' and '$'
+# as well, as in g_slice\[2\]\.slice_clk), so names are compared without
+# their escapes, as flow/spef_merge.py compares them.
+proc bypass_spef_key {name} {
+    return [string map [list "\\" ""] $name]
+}
 proc bypass_spef {source target bypasses} {
     set wanted {}
     foreach entry $bypasses {
         lassign $entry buffer leaf input output master
         foreach name [list $buffer $leaf $input $output] {
-            dict set wanted $name 1
+            dict set wanted [bypass_spef_key $name] 1
         }
     }
     set in [open $source]
@@ -146,8 +152,14 @@ proc bypass_spef {source target bypasses} {
     set lines {}
     while {[gets $in line] >= 0} {
         lappend lines $line
-        if {[regexp {^\*([0-9]+) (\S+)$} $line -> number name] && [dict exists $wanted $name]} {
-            dict set index $name $number
+        if {[regexp {^\*([0-9]+) (\S+)$} $line -> number name]} {
+            set key [bypass_spef_key $name]
+            if {[dict exists $wanted $key]} {
+                if {[dict exists $index $key] && [dict get $index $key] ne $number} {
+                    error "bypass_spef: $name stands twice in the name map of $source"
+                }
+                dict set index $key $number
+            }
         }
     }
     close $in
@@ -157,16 +169,19 @@ proc bypass_spef {source target bypasses} {
     set count 0
     foreach entry $bypasses {
         lassign $entry buffer leaf input output master
+        set numbers {}
         foreach name [list $buffer $leaf $input $output] {
-            if {![dict exists $index $name]} {
+            set key [bypass_spef_key $name]
+            if {![dict exists $index $key]} {
                 error "bypass_spef: $name is not in $source"
             }
+            dict set numbers $name [dict get $index $key]
         }
-        set net [dict get $index $input]
+        set net [dict get $numbers $input]
         incr count
-        dict lappend joins $net [list [dict get $index $buffer] [dict get $index $leaf] \
-            [dict get $index $output] $master [expr {900000 + 1000 * $count}]]
-        dict set outputs [dict get $index $output] [list $net [expr {900000 + 1000 * $count}] [dict get $index $buffer]]
+        dict lappend joins $net [list [dict get $numbers $buffer] [dict get $numbers $leaf] \
+            [dict get $numbers $output] $master [expr {900000 + 1000 * $count}]]
+        dict set outputs [dict get $numbers $output] [list $net [expr {900000 + 1000 * $count}] [dict get $numbers $buffer]]
     }
     # the output nets' caps, resistors and total
     set extra {}

@@ -84,9 +84,9 @@ The base stages were taken from their stamps.
 After ECO pass 1
 ----------------
 
-Pass 1 ran from 01:23 to 03:18 UTC (115 min, of which detailed routing 96
+Pass 1 ran from 01:23 to 03:11 UTC (108 min, of which detailed routing 94
 min: 11,597 violations after its first iteration, then 1,049, 566, 12 and 0,
-the first two iterations 36 and 40 min, peak 29.9 GB). On 14 threads it
+the first two iterations 36 and 40 min, peak 33.0 GB). On 14 threads it
 took longer than run 038's pass 1 did on 8 (95 min): this machine's
 detailed routing is slower, as the base run's was. The pass's own timing
 (``eco1/6_0_eco.log``, both corners) and ``scripts/size/breakdown.tcl`` on
@@ -114,11 +114,40 @@ to 503 at 782 to 878 ps, the pins that run 038's pass 2 buffered. Hold is
 worst on the weight input registers ``u_loader/input_data[]`` (-44.1 ps), to
 which pass 4 gives a clock branch of their own.
 
+After ECO pass 2
+----------------
+
+Pass 2 ran from 03:11 to 04:57 UTC (106 min, detailed routing 94 min: 11,758
+violations after the first iteration, then 1,113, 573, 10, 1, 1 and 0, peak
+32.0 GB). It buffered 14 tile input pins over 180 ps at SS, among them the
+seven ``u_tile_4/bc_data`` pins of 519 to 878 ps, and ``u_tile_4/scan_en``;
+151 cells went to SLVT.
+
+=====================================  ===================  ===================
+                                       run 038, pass 2      this run, pass 2
+=====================================  ===================  ===================
+before: setup, hold                    -7.8 ps, -53.7 ps    -58.9 ps, -39.9 ps
+estimated after repair: setup, hold                         -15.8 ps, -36.3 ps
+after: setup (total)                   -5.9 ps (-7.7)       -37.0 ps (-37.0)
+after: hold (total)                    -40.8 ps (-425.5)    -36.8 ps (-162.5)
+after: max slew violations             6                    10
+cells                                  40,429 / 5,652.8     41,113 / 5,719.3
+                                       um2                  um2
+hold cells                             3,602 / 341.8 um2    4,350 / 423.4 um2
+=====================================  ===================  ===================
+
+The one setup miss left is ``scan_out[21]`` (-37.0 ps), whose repeaters from
+pass 1 still read 505 to 705 ps of slew on their routed wires (eight of the
+ten slew violations), a kind of miss that pass 6 repairs on routed wires.
+Next come ``u_share_adder/pair_sum[0][51]`` at +2.5 ps and
+``u_loader/word_count[7]`` at +11.9 ps. Hold misses only on the weight input
+registers ``u_loader/input_data[]`` (worst -36.8 ps, bit 15).
+
 Not run
 -------
 
-ECO passes 2 to 6, the top's sign-off run, flat timing, the hand-off and
-``make signoff`` have not been run on the changed RTL. Pass 2 was running
+ECO passes 3 to 6, the top's sign-off run, flat timing, the hand-off and
+``make signoff`` have not been run on the changed RTL. Pass 3 was running
 when this part of the record was written, and a pass that does not end
 leaves nothing. The top at f94c735 and later therefore has no signed-off
 layout of its own, and the figures in the README, the Sign-off chapter of

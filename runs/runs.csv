@@ -43,4 +43,4 @@ run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 042,cva_top,"release 1.1, clean checkout",13.6,0.0,4.6,0,0,5669.5,40624,"release 1.1 (tag v1.1, 201db82): make signoff from a clean checkout in 89.1 min, every flow stage taken from the build cache; tile SIGNOFF PASS (28), top SIGNOFF PASS (30), and again with --release (tile 15.7 min, top 47.2 min); flat timing passes (setup +12.8 ps SS, hold +3.6 ps FF); 13 of 15 steps pass, cell-count-final (+36.8% over the derived 29,700) and floorplan-check-final (47.3%) fail (open); make handoff 9.9 min: every read-back passes, no port misses with the views or flat at SS, TT, FF in both modes, 17 groups kinder with the views (AHB input hold up to 8.7 ps, vin_data setup 0.2 ps, rst_n in shift); handoff-check-cases: each read-back fails on its damaged copy"
 043,cva_tile,final (GDS),23.9,0.0,8.9,0,0,3878.8,29932,"built again from an empty build cache with the inputs of run 030; sign-off PASS (28) with the same figures and the record check passing; detailed routing 54.1 min on a shared machine"
 043,cva_top,routed (before ECO),-52.3,-311.5,-44.5,0,0,,,"RTL of f94c735 (STATUS registers), every stage from an empty build cache: 658 slew buffers and 705 hold buffers at the global route (setup -25.7 ps there), detailed route 134.9 min to no violation (7527, 1108, 534, 6, 1, 0), 26 slew violations; ECO passes and sign-off not run"
-043,cva_top,ECO pass 1,-64.3,-358.3,-44.1,0,0,5697.3,40922,"pass 1 of flow/cva_top/eco.tcl on 14 threads (115 min, detailed routing 96 min to no violation, peak 29.9 GB); estimated after repair setup -5.5 ps, hold +10.0 ps; routed: worst setup scan_out[21] after three new repeaters (slew 744 ps), hold u_loader/input_data[] -44.1 ps, 17 slew violations (u_tile_4/bc_data up to 878 ps); 4,182 hold cells; passes 2 to 6 and sign-off not run"
+043,cva_top,ECO pass 1,-64.3,-358.3,-44.1,0,0,5697.3,40922,"pass 1 of flow/cva_top/eco.tcl on 14 threads (108 min, detailed routing 94 min to no violation, peak 33.0 GB); estimated after repair setup -5.5 ps, hold +10.0 ps; routed: worst setup scan_out[21] after three new repeaters (slew 744 ps), hold u_loader/input_data[] -44.1 ps, 17 slew violations (u_tile_4/bc_data up to 878 ps); 4,182 hold cells; passes 2 to 6 and sign-off not run"
