@@ -61,11 +61,14 @@ both levels (design, bench, coverage and mutants, figures as in the table).
 **The layout and every layout figure above are release 1.1's, made from the
 RTL before that change.** Run 043 (`runs/043-status-registers-rebuild.rst`)
 built the tile again from an empty build cache, to the same sign-off figures,
-and the top from the changed RTL through detailed routing, with no routing
-violation and setup at -52.3 ps before its ECO. The top's ECO passes and its
-sign-off have not been made, so main has no
-signed-off layout of its own RTL, and the ECO scripts of release 1.1 have not
-yet been judged against the new top.
+and the top from the changed RTL through detailed routing (no routing
+violation, setup -52.3 ps before its ECO) and ECO passes 1 and 2 (setup
+-37.0 ps on `scan_out[21]`, hold -36.8 ps on the weight input registers,
+which passes 4 to 6 address). Pass 3 first stopped on a clock net whose
+escaped name the bypass step did not find in the SPEF, a fault of the script
+mended in commit b87206a. Passes 3 to 6, the top's sign-off, flat timing
+and the hand-off have not been made, so main has no signed-off layout of its
+own RTL.
 
 **The macro is not signed off as a whole.** Two of the project's own checks
 fail on the top and stay open in `signoff/pending`: its cell count (40,624,
@@ -98,9 +101,10 @@ for the flow's `$PYTHON_EXE`), checks that the other tools and the ASAP7
 platform are present and runs `make ci`.
 
 CI (`.ci/run`, which installs what it uses and runs `make ci`) passed with an
-empty HOME on a clean clone of commit b6cca03, 19 steps in 17.5 minutes, while
-an 8-thread flow run shared the machine. The commits after it change only
-the README and run records. The checks on the sources, the tile's
+empty HOME on a clean clone of commit b87206a, 19 steps in 30.5 minutes,
+while a 14-thread ECO pass of the top shared the machine (17.5 minutes for
+b6cca03 beside an 8-thread run). The commits after it change only the README
+and run records. The checks on the sources, the tile's
 flow and the top's synthesis run side by side, and the top is then built
 through its floorplan and grid and held to its floorplan targets and pin
 edges (`floorplan-check-top`).
