@@ -143,6 +143,26 @@ Next come ``u_share_adder/pair_sum[0][51]`` at +2.5 ps and
 ``u_loader/word_count[7]`` at +11.9 ps. Hold misses only on the weight input
 registers ``u_loader/input_data[]`` (worst -36.8 ps, bit 15).
 
+ECO pass 3
+----------
+
+Pass 3 started at 04:57 UTC and stopped at 05:05 in its clock sizing step
+(``flow/port_clock_sizing.tcl``): ``bypass_spef: clkbuf_4_15__f_u_builder\/g_slice\[2\].slice_clk
+is not in 6_0_eco_ports.spef``. The SPEF names that net
+``clkbuf_4_15__f_u_builder\/g_slice\[2\]\.slice_clk``, since write_spef
+escapes '.' and '$' where the database leaves them bare; release 1.1's tree
+offered no such buffer to the bypass. Commit b87206a compares the names
+without their escapes, as ``flow/spef_merge.py`` already did, and fails if
+two names then meet. The same commit sums passes 1 and 2 without the three
+scripts they do not read (the clock sizing, the branches and the estimate
+merge); the sums of both passes' results, which matched the old formula, were
+written again by the new one, so that ``make top-eco`` kept them and started
+pass 3 again at 05:15 UTC. In that run the bypass step removed 12 and then 2
+buffers, the first of them above the net that had stopped it, and the sizing
+rounds took the worst port register from +86.8 ps to +51.5 ps from the mean
+at SS by its estimate. A clean-clone CI run shared the machine with its
+detailed routing from 05:28 to 05:59.
+
 Not run
 -------
 
