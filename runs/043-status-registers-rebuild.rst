@@ -163,11 +163,70 @@ rounds took the worst port register from +86.8 ps to +51.5 ps from the mean
 at SS by its estimate. A clean-clone CI run shared the machine with its
 detailed routing from 05:28 to 05:59.
 
+Pass 3 ended at 07:16 UTC (121 min, detailed routing 102.9 min: 11,508
+violations after the first iteration, then 1,090, 606, 27, 2, 2 and 0, the
+first iteration 43.7 min beside the CI run, peak 32.5 GB). It buffered one
+tile input (``u_tile_7/bc_data[304]``, 207.7 ps at SS) and stepped 175 cells
+to SLVT.
+
+=====================================  ===================  ===================
+                                       run 038, pass 3      this run, pass 3
+=====================================  ===================  ===================
+before: setup, hold                                         -37.8 ps, -37.5 ps
+estimated after repair: setup, hold                         -38.7 ps, -17.1 ps
+after: setup (total)                                        -36.8 ps (-45.9)
+after: hold (total)                                         -3.7 ps (-3.7)
+after: max slew violations                                  9
+cells                                                       41,125 / 5,720.2
+                                                            um2
+hold cells                                                  4,375 / 425.9 um2
+=====================================  ===================  ===================
+
+Run 038's record gives no per-pass table after pass 2. The setup misses are
+``scan_out[21]`` (-36.8 ps) and ``u_share_adder/pair_sum[0][51]`` (-9.1 ps);
+the one hold miss is ``u_loader/input_data[15]`` (-3.7 ps). Eight of the nine
+slew violations are the repeaters of ``scan_out[21]`` (474 to 718 ps), the
+ninth ``u_window_buffer/_3085_/B`` (352 ps).
+
+ECO pass 4
+----------
+
+Pass 4 ran from 07:16 to 09:19 UTC (123 min, detailed routing 90.7 min:
+11,723, 1,094, 525, 4 and 0, peak 32.9 GB). It gave the weight input
+registers their clock branch (setup -52.5 ps, hold -26.6 ps by the estimate
+after it), stepped 21 cells to SLVT and 89 delay cells one size down,
+buffered the inputs ``cfg_hwdata[14]`` and ``cfg_hwdata[25]`` at their ports
+(297 ps at a load) and sized hold and setup in one window (4 cells resized,
+68 hold cells added on ``u_share_adder/arrival_data[]``).
+
+=====================================  ===================
+                                       this run, pass 4
+=====================================  ===================
+before: setup, hold                    -40.6 ps, -5.8 ps
+estimated after repair: setup, hold    -41.0 ps, +1.1 ps
+after: setup (total)                   -36.2 ps (-46.3)
+after: hold                            +2.2 ps
+after: max slew violations             9
+cells                                  41,203 / 5,724.8 um2
+hold cells                             4,382 / 425.3 um2
+=====================================  ===================
+
+After pass 4 the top misses setup only on ``scan_out[21]`` (-36.2 ps) and
+four weight input registers ``u_loader/input_data[]`` (-3.5 to -1.4 ps), and
+no hold path by the pass's own timing. The slew violations are those of pass
+3 (``scan_out[21]``'s repeaters, 474 to 707 ps, and ``u_window_buffer/_3085_/B``
+at 331 ps), the kind that pass 6 repairs on routed wires.
+
+Pass 5 started at 09:19 UTC and stopped when its session ended at about
+09:28, in its repair step. ``make top-eco`` was started again at 15:39 UTC:
+passes 1 to 4 were taken from their stamps, and pass 5 ran again from its
+input.
+
 Not run
 -------
 
-ECO passes 3 to 6, the top's sign-off run, flat timing, the hand-off and
-``make signoff`` have not been run on the changed RTL. Pass 3 was running
+ECO passes 5 and 6, the top's sign-off run, flat timing, the hand-off and
+``make signoff`` have not been run on the changed RTL. Pass 5 was running
 when this part of the record was written, and a pass that does not end
 leaves nothing. The top at f94c735 and later therefore has no signed-off
 layout of its own, and the figures in the README, the Sign-off chapter of

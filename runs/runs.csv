@@ -44,3 +44,6 @@ run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 043,cva_tile,final (GDS),23.9,0.0,8.9,0,0,3878.8,29932,"built again from an empty build cache with the inputs of run 030; sign-off PASS (28) with the same figures and the record check passing; detailed routing 54.1 min on a shared machine"
 043,cva_top,routed (before ECO),-52.3,-311.5,-44.5,0,0,,,"RTL of f94c735 (STATUS registers), every stage from an empty build cache: 658 slew buffers and 705 hold buffers at the global route (setup -25.7 ps there), detailed route 134.9 min to no violation (7527, 1108, 534, 6, 1, 0), 26 slew violations; ECO passes and sign-off not run"
 043,cva_top,ECO pass 1,-64.3,-358.3,-44.1,0,0,5697.3,40922,"pass 1 of flow/cva_top/eco.tcl on 14 threads (108 min, detailed routing 94 min to no violation, peak 33.0 GB); estimated after repair setup -5.5 ps, hold +10.0 ps; routed: worst setup scan_out[21] after three new repeaters (slew 744 ps), hold u_loader/input_data[] -44.1 ps, 17 slew violations (u_tile_4/bc_data up to 878 ps); 4,182 hold cells; passes 2 to 6 and sign-off not run"
+043,cva_top,ECO pass 2,-37.0,-37.0,-36.8,0,0,5719.3,41113,"pass 2 (106 min, detailed routing 94 min to no violation, peak 32.0 GB): 14 tile input pins buffered, 151 cells to SLVT; routed: setup misses only scan_out[21] (its pass-1 repeaters at 505 to 705 ps of slew), hold u_loader/input_data[15] -36.8 ps, 10 slew violations; 4,350 hold cells"
+043,cva_top,ECO pass 3,-36.8,-45.9,-3.7,0,0,5720.2,41125,"pass 3 after the bypass fix of b87206a (121 min, detailed routing 102.9 min beside a CI run, peak 32.5 GB): clock bypass of 14 buffers, port clock sizing (worst port register +86.8 to +51.5 ps from the mean at SS, estimated), 1 tile input buffered, 175 cells to SLVT; routed: setup scan_out[21] -36.8 ps and pair_sum[0][51] -9.1 ps, hold input_data[15] -3.7 ps, 9 slew violations"
+043,cva_top,ECO pass 4,-36.2,-46.3,2.2,0,0,5724.8,41203,"pass 4 (123 min, detailed routing 90.7 min, peak 32.9 GB): weight input registers' clock branch, 21 cells to SLVT, 89 delay cells one size down, cfg_hwdata[14] and [25] buffered at their ports, 68 hold cells on u_share_adder/arrival_data; routed: setup scan_out[21] -36.2 ps and four input_data bits to -3.5 ps, hold +2.2 ps, 9 slew violations (scan_out[21] repeaters, _3085_/B 331 ps)"
