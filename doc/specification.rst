@@ -1086,8 +1086,10 @@ by a BUFx6f, and the nets the pass changes are routed on M4 to M7, where
 the resistance is 20 ohm a micron or less against 36 to 46 on M2 and M3.
 On each path under 10 ps at SS, a net whose wire takes more than 20 ps is
 made again under a new name with the same pins, so that the global router
-routes it again on M4 to M7, and hold is repaired to 10 ps. It sizes no cell
-for setup: on the last setup path (``wgt_valid`` into the loader's word
+routes it again on M4 to M7. On the same paths a delay cell of hold repair
+steps down one size where every hold path through it keeps 10 ps, and hold
+is then repaired to 10 ps. It sizes no other cell for setup: on the last
+setup path (``wgt_valid`` into the loader's word
 counter, every cell SLVT), sizing any cell up read worse on the extraction
 (run 039). The path's two wires moved from M2 to M5 onto M4 to M6 and take
 27.7 and 14.3 ps instead of 47.4 and 27.1 ps, and the top's setup margin at
@@ -1405,7 +1407,8 @@ Make targets
        (``flow/cva_top/eco_routed.tcl``, variant ``eco6``), which puts a
        repeater halfway along each net whose routed slew at SS is over 288
        ps, sizes up a buffer whose own output is, makes each wire of more
-       than 20 ps on a path under 10 ps at SS again under a new name, routes
+       than 20 ps on a path under 10 ps at SS again under a new name, steps
+       delay cells on those paths down where hold keeps 10 ps, routes
        the changed nets on M4 to M7, repairs hold to 10 ps and routes the top
        again; pass 1 moves port-register leaves
        (``flow/port_clocks.tcl``); passes 2 to 5 buffer register clock pins

@@ -26,6 +26,8 @@
 #    whose wire takes more than ECO_ROUTED_WIRE ps from its driver to the
 #    path's load again under a new name with the same pins, a connection
 #    change that the global router sees, so that it routes the net again;
+#  - on the same paths, steps delay cells of hold repair down one size
+#    where every hold path through them keeps ECO_HOLD_MARGIN ps;
 #  - repairs hold to ECO_HOLD_MARGIN ps at SS and FF, which also puts delay
 #    on the input ports' own paths where their margin is thinner;
 # then places the new and changed cells with every other cell locked, lets
@@ -394,6 +396,67 @@ dict for {name wire} $wire_loads {
     incr wire_nets
 }
 puts "eco: $wire_nets long wires of setup paths to be routed again"
+# delay cells on setup paths
+# eco.tcl's step, here on the extraction: on each path under
+# ECO_ROUTED_SETUP_MARGIN ps at SS, a delay cell steps down one size at a
+# time as long as every hold path through it keeps ECO_HOLD_MARGIN ps. After
+# pass 4 of run 043 the weight input registers missed setup by up to 3.5 ps
+# behind two HB4 cells of hold repair (210 ps at SS) with 34 ps of hold at FF.
+proc eco_min_slack_through {pin} {
+    set worst 1e30
+    foreach path [find_timing_paths -path_delay min -through $pin -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+proc eco_delay_relief {margin_ps hold_ps} {
+    set smaller {HB4xp67 HB3xp67 HB3xp67 HB2xp67 HB2xp67 HB1xp67}
+    set stepped 0
+    for {set round 0} {$round < 3} {incr round} {
+        # names first, because a swapped cell leaves the paths found before it stale
+        set cells {}
+        foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin_ps] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin is_port] || [get_property $pin direction] ne "output"
+                    || [get_property $pin is_hierarchical]} {
+                    continue
+                }
+                if {[regexp {^HB[2-4]xp67_} [get_property [get_cells -of_objects $pin] ref_name]]} {
+                    dict set cells [get_full_name $pin] 1
+                }
+            }
+        }
+        set changed 0
+        foreach name [dict keys $cells] {
+            set pin [get_pins $name]
+            set cell [get_cells -of_objects $pin]
+            regexp {^(HB[2-4]xp67)_ASAP7_75t_(S?L)$} [get_property $cell ref_name] -> stem vt
+            set target [get_lib_cells -quiet */[dict get $smaller $stem]_ASAP7_75t_$vt]
+            if {![llength $target]} {
+                continue
+            }
+            set original [lindex [get_lib_cells */${stem}_ASAP7_75t_$vt] 0]
+            replace_cell $cell [lindex $target 0]
+            if {[eco_min_slack_through [get_pins $name]] < $hold_ps} {
+                replace_cell [get_cells -of_objects [get_pins $name]] $original
+            } else {
+                puts [format "eco: %s %s to %s" $name [get_property $original name] [get_property [lindex $target 0] name]]
+                incr changed
+                incr stepped
+            }
+        }
+        if {!$changed} {
+            break
+        }
+        eco_report "delay cells, round [expr {$round + 1}]"
+    }
+    return $stepped
+}
+estimate_parasitics -placement
+eco_read_spef
+puts "eco: [eco_delay_relief $::env(ECO_ROUTED_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)] delay cells one size smaller"
+
 # hold
 # Passes 1 to 5 left hold at +4.6 ps at FF after their re-route, and the
 # input ports' checks in the timing views are timed at 10 ps of slew, so
