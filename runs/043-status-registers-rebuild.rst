@@ -222,11 +222,62 @@ Pass 5 started at 09:19 UTC and stopped when its session ended at about
 passes 1 to 4 were taken from their stamps, and pass 5 ran again from its
 input.
 
+ECO pass 5
+----------
+
+Pass 5 ran from 15:39 to 17:57 UTC (138 min, detailed routing 119.1 min:
+11,755, 1,165, 554, 11, 1, 1 and 0, peak 32.6 GB), then its final report and
+GDS. A clean-clone CI run (17:07 to 17:40) and plan-only trials of pass 6 on
+pass 4's top shared the machine with its routing. It stepped 62 cells to
+SLVT and 15 delay cells one size down, and added 4 hold cells on
+``u_share_adder/arrival_data[]``.
+
+=====================================  ===================
+                                       this run, pass 5
+=====================================  ===================
+before: setup, hold                    -36.0 ps, +2.4 ps
+estimated after repair: setup, hold    -35.9 ps, +9.3 ps
+after: setup (total)                   -37.0 ps (-37.0)
+after: hold                            +9.1 ps
+after: max slew violations             9
+cells                                  41,213 / 5,725.4 um2
+hold cells                             4,388 / 425.7 um2
+=====================================  ===================
+
+The one setup miss left is ``scan_out[21]`` (-37.0 ps); the next endpoint is
+``u_loader/word_count[7]`` at +14.8 ps. The nine slew violations are those of
+pass 4.
+
+Trials of pass 6 on pass 4's routed top
+---------------------------------------
+
+``flow/cva_top/eco_routed.tcl`` was run with ``ECO_PLAN_ONLY`` set (its
+edits and timing on the extraction, nothing placed or routed) on pass 4's
+``6_1_fill.odb``, in a scratch variant, on one thread:
+
+- As committed: 13 repeaters on routed slew, among them one on
+  ``tile_scan_out[21]`` (707.5 ps at ``scan_out_buffer_21/A``, 76 um from
+  ``u_tile_5``'s pin) and the seven ``wire36*`` nets (96 to 110 um, 474 to
+  671 ps); two wires of ``scan_out[21]``'s repeaters to be routed again on M4
+  to M7. Estimated setup -3.7 ps, on the weight input registers
+  ``u_loader/input_data[12]``, ``[3]``, ``[11]``, ``[14]`` and ``[5]``, no
+  slew violation.
+- The path into ``u_loader/input_data[12]`` from ``wgt_data[12]`` holds two
+  HB4 and two BUFx2 cells of hold repair (210 ps at SS) and has 34.3 ps of
+  hold at FF. eco.tcl's step that steps such delay cells down one size
+  while every hold path through them keeps 10 ps was added to pass 6
+  (commit 5d1bf57); with it the plan stepped 23 HB4 cells to HB3 and
+  estimated setup +11.4 ps, hold +2.4 ps (``u_line_buffer/accept_word[5]``),
+  no slew violation.
+
+Pass 5 left the weight input registers at +15.3 ps, so the step may find
+nothing to do on pass 5's top.
+
 Not run
 -------
 
-ECO passes 5 and 6, the top's sign-off run, flat timing, the hand-off and
-``make signoff`` have not been run on the changed RTL. Pass 5 was running
+ECO pass 6, the top's sign-off run, flat timing, the hand-off and
+``make signoff`` have not been run on the changed RTL. Pass 6 was running
 when this part of the record was written, and a pass that does not end
 leaves nothing. The top at f94c735 and later therefore has no signed-off
 layout of its own, and the figures in the README, the Sign-off chapter of

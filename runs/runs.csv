@@ -47,3 +47,5 @@ run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 043,cva_top,ECO pass 2,-37.0,-37.0,-36.8,0,0,5719.3,41113,"pass 2 (106 min, detailed routing 94 min to no violation, peak 32.0 GB): 14 tile input pins buffered, 151 cells to SLVT; routed: setup misses only scan_out[21] (its pass-1 repeaters at 505 to 705 ps of slew), hold u_loader/input_data[15] -36.8 ps, 10 slew violations; 4,350 hold cells"
 043,cva_top,ECO pass 3,-36.8,-45.9,-3.7,0,0,5720.2,41125,"pass 3 after the bypass fix of b87206a (121 min, detailed routing 102.9 min beside a CI run, peak 32.5 GB): clock bypass of 14 buffers, port clock sizing (worst port register +86.8 to +51.5 ps from the mean at SS, estimated), 1 tile input buffered, 175 cells to SLVT; routed: setup scan_out[21] -36.8 ps and pair_sum[0][51] -9.1 ps, hold input_data[15] -3.7 ps, 9 slew violations"
 043,cva_top,ECO pass 4,-36.2,-46.3,2.2,0,0,5724.8,41203,"pass 4 (123 min, detailed routing 90.7 min, peak 32.9 GB): weight input registers' clock branch, 21 cells to SLVT, 89 delay cells one size down, cfg_hwdata[14] and [25] buffered at their ports, 68 hold cells on u_share_adder/arrival_data; routed: setup scan_out[21] -36.2 ps and four input_data bits to -3.5 ps, hold +2.2 ps, 9 slew violations (scan_out[21] repeaters, _3085_/B 331 ps)"
+043,cva_top,ECO pass 5,-37.0,-37.0,9.1,0,0,5725.4,41213,"pass 5 restarted after its session ended (138 min, detailed routing 119.1 min beside a CI run and pass-6 trials, peak 32.6 GB): 62 cells to SLVT, 15 delay cells one size down, 4 hold cells; routed: setup misses only scan_out[21] -37.0 ps (next +14.8 ps), hold +9.1 ps, 9 slew violations"
+043,cva_top,ECO pass 6 plan (trial),-3.7,,2.4,,,,,"eco_routed.tcl with ECO_PLAN_ONLY on pass 4's routed top: 13 repeaters on routed slew (tile_scan_out[21] 707.5 ps, seven wire36* nets), estimated setup -3.7 ps on u_loader/input_data; with the delay-cell step of 5d1bf57, 23 HB4 to HB3, estimated setup +11.4 ps, hold +2.4 ps, no slew violation"
