@@ -1343,9 +1343,9 @@ layouts, and a check that fails stays open in ``signoff/pending``.
 
 The top is that of run 041, built by the flow of commit 201db82 from the RTL
 before commit f94c735, which changed STATUS in ``cva_ahb_regs`` (review row
-R23). The top has not yet been laid out and signed off with that RTL: run
-043 routed it and made ECO passes 1 and 2 (setup -37.0 ps, hold -36.8 ps),
-and passes 3 to 6 and its sign-off have not been made. The SRAM
+R23). The top has not yet been signed off with that RTL: run 043 routed it
+and made all six ECO passes to GDS (by the last pass's own timing setup
++14.7 ps, hold +1.2 ps, 41,232 cells), and its sign-off run had not ended. The SRAM
 clock chains of its tree end beside each SRAM's clock pin
 (``flow/sram_clocks.tcl``, run 037), and its post-route ECO has six passes
 (runs 038, 039 and 041). The sixth (``flow/cva_top/eco_routed.tcl``)

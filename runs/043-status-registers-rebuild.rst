@@ -273,13 +273,54 @@ edits and timing on the extraction, nothing placed or routed) on pass 4's
 Pass 5 left the weight input registers at +15.3 ps, so the step may find
 nothing to do on pass 5's top.
 
+ECO pass 6
+----------
+
+``make top-eco`` went on to pass 6 (``flow/cva_top/eco_routed.tcl`` of
+commit 5d1bf57) at 18:11 UTC and ended at 20:42 (151 min, detailed routing
+102.9 min: 11,878, 1,068, 545, 5 and 0, peak 32.8 GB, then its final
+report and GDS). On the extraction of pass 5's top it put 14 repeaters on
+routed slew (``tile_scan_out[21]`` at 709.8 ps and the seven ``wire36*``
+nets of 96 to 110 um among them, and ``u_broadcast/east_data[321]``,
+``u_window_buffer/_3085_/B`` and the four ``slice_register[91]`` loads of
+``net22940``), sized ``output360`` from BUFx2 to BUFx6f (288.9 ps at its
+output), made two wires of ``scan_out[21]``'s port repeaters again for M4 to
+M7, and found no delay cell to step down (no path under 10 ps once the
+repeaters were in).
+
+=====================================  ===================
+                                       this run, pass 6
+=====================================  ===================
+before: setup, hold                    -37.1 ps, +9.1 ps
+estimated after repair: setup, hold    +14.9 ps, +9.8 ps
+after: setup                           +14.7 ps
+after: hold                            +1.2 ps
+after: max slew violations             0
+cells                                  41,232 / 5,729.7 um2
+hold cells                             4,393 / 426.2 um2
+=====================================  ===================
+
+The pass's own timing after its re-route (both corners in one session)
+reads setup worst on ``u_loader/word_count[7]`` (+14.7 ps) and hold worst on
+the scan input of ``u_share_adder/pair_sum[0][26]`` (+1.2 ps), the next
+hold endpoint at +9.1 ps.
+
+The project's own checks that read the layout alone ran on it from 20:44
+UTC, beside the top's sign-off run: ``cell-count-final`` fails (top 41,232
+cells, +38.8% over the planned 29,700; all levels 280,688), and
+``floorplan-check-final`` fails on the top's utilization (47.3%, 15 of 16
+items pass); ``vt-share-final`` (tile 21.6%, top 8.0%, all 19.6%),
+``keepout-check``, ``scan-shift-final`` (every chain, no mismatch),
+``route-usage``, ``four-state`` (60 items) pass, and ``clock-branches``
+reads top branch means 607.3 to 676.5 ps at SS (spread 69.3 ps).
+
 Not run
 -------
 
-ECO pass 6, the top's sign-off run, flat timing, the hand-off and
-``make signoff`` have not been run on the changed RTL. Pass 6 was running
-when this part of the record was written, and a pass that does not end
-leaves nothing. The top at f94c735 and later therefore has no signed-off
+The top's sign-off run, flat timing, the hand-off and ``make signoff`` had
+not ended on the changed RTL when this part of the record was written: the
+sign-off run (``signoff run signoff/cva_top.toml --record -j 8``, out
+``build/signoff/top-full``) started at 20:44 UTC. The top at f94c735 and later therefore has no signed-off
 layout of its own, and the figures in the README, the Sign-off chapter of
 the specification and the integration notes remain release 1.1's (run 042,
 RTL before the change). The stages and passes that ended keep their stamps

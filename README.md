@@ -61,14 +61,13 @@ both levels (design, bench, coverage and mutants, figures as in the table).
 **The layout and every layout figure above are release 1.1's, made from the
 RTL before that change.** Run 043 (`runs/043-status-registers-rebuild.rst`)
 built the tile again from an empty build cache, to the same sign-off figures,
-and the top from the changed RTL through detailed routing (no routing
-violation, setup -52.3 ps before its ECO) and ECO passes 1 and 2 (setup
--37.0 ps on `scan_out[21]`, hold -36.8 ps on the weight input registers,
-which passes 4 to 6 address). Pass 3 first stopped on a clock net whose
-escaped name the bypass step did not find in the SPEF, a fault of the script
-mended in commit b87206a. Passes 3 to 6, the top's sign-off, flat timing
-and the hand-off have not been made, so main has no signed-off layout of its
-own RTL.
+and the top from the changed RTL through detailed routing and all six ECO
+passes to GDS: by the last pass's own timing, setup +14.7 ps and hold +1.2 ps
+with both corners loaded, no slew violation, 41,232 cells. Its cell count
+(+38.8% over the plan) and utilization (47.3%) fail the project's checks as
+before. The top's sign-off run, flat timing and the hand-off of that layout
+had not ended at this commit, so main has no signed-off layout of its own
+RTL yet. Every ECO script in the tree runs in `make top-eco` for this layout.
 
 **The macro is not signed off as a whole.** Two of the project's own checks
 fail on the top and stay open in `signoff/pending`: its cell count (40,624,
@@ -101,10 +100,10 @@ for the flow's `$PYTHON_EXE`), checks that the other tools and the ASAP7
 platform are present and runs `make ci`.
 
 CI (`.ci/run`, which installs what it uses and runs `make ci`) passed with an
-empty HOME on a clean clone of commit b87206a, 19 steps in 30.5 minutes,
+empty HOME on a clean clone of commit 5d1bf57, 19 steps in 32.4 minutes,
 while a 14-thread ECO pass of the top shared the machine (17.5 minutes for
-b6cca03 beside an 8-thread run). The commits after it change only the README
-and run records. The checks on the sources, the tile's
+b6cca03 beside an 8-thread run). The commits after it change only the README,
+the documents and run records. The checks on the sources, the tile's
 flow and the top's synthesis run side by side, and the top is then built
 through its floorplan and grid and held to its floorplan targets and pin
 edges (`floorplan-check-top`).
