@@ -1343,9 +1343,11 @@ layouts, and a check that fails stays open in ``signoff/pending``.
 
 The top is that of run 041, built by the flow of commit 201db82 from the RTL
 before commit f94c735, which changed STATUS in ``cva_ahb_regs`` (review row
-R23). The top has not yet been signed off with that RTL: run 043 routed it
-and made all six ECO passes to GDS (by the last pass's own timing setup
-+14.7 ps, hold +1.2 ps, 41,232 cells), and its sign-off run had not ended. The SRAM
+R23). Run 043 laid the top out again with that RTL through all six ECO
+passes to GDS (41,232 cells), and its whole sign-off run reads SIGNOFF PASS
+(29 checks, setup +12.3 ps at SS, hold +1.24 ps at FF); flat timing passes
+(setup +15.7 ps at SS, hold +1.2 ps at FF). The tables below, the hand-off
+and the tile-port slack are still those of run 042 on release 1.1's layout. The SRAM
 clock chains of its tree end beside each SRAM's clock pin
 (``flow/sram_clocks.tcl``, run 037), and its post-route ECO has six passes
 (runs 038, 039 and 041). The sixth (``flow/cva_top/eco_routed.tcl``)

@@ -314,16 +314,25 @@ items pass); ``vt-share-final`` (tile 21.6%, top 8.0%, all 19.6%),
 ``route-usage``, ``four-state`` (60 items) pass, and ``clock-branches``
 reads top branch means 607.3 to 676.5 ps at SS (spread 69.3 ps).
 
+Top sign-off
+------------
+
+``signoff run signoff/cva_top.toml --record -j 8`` (out
+``build/signoff/top-full``, 20:44 to about 22:19 UTC, beside the own checks
+and flat timing) read **SIGNOFF PASS cva_top: 29 passed; not applicable:
+frozen, antenna, rebuilt, faults, record**, with 14 figures written to
+``runs/signoff.csv``: setup +12.3 ps at SS, hold +11.8 ps at SS, +8.35 ps at
+TT and +1.24 ps at FF (``u_share_adder/pair_sum[0][4]`` to the scan input of
+``pair_sum[0][26]``, func and shift), port skew 32.4 ps at SS (0 of 514
+port registers over 44.4 ps), clock skew 116.9 ps, clock slew 41.8 ps,
+power 303.2 mW, IR 1.125%, 41,232 cells, 0 DRC and router violations.
+``make flat-timing`` passed in both modes: func setup +15.7 ps at SS, hold
++1.2 ps at FF, at the tile ports setup +82.5 ps at SS and hold +7.6 ps at
+FF.
+
 Not run
 -------
 
-The top's sign-off run, flat timing, the hand-off and ``make signoff`` had
-not ended on the changed RTL when this part of the record was written: the
-sign-off run (``signoff run signoff/cva_top.toml --record -j 8``, out
-``build/signoff/top-full``) started at 20:44 UTC. The top at f94c735 and later therefore has no signed-off
-layout of its own, and the figures in the README, the Sign-off chapter of
-the specification and the integration notes remain release 1.1's (run 042,
-RTL before the change). The stages and passes that ended keep their stamps
-in the cache (``flow/stamps.sh`` stamps a result that an interrupted run left
-from the sums that run started from), so the next ``make top-eco`` goes on
-from the first one that did not end.
+``make throughput-power``, ``ir-spread``, ``tile-port-slack``, ``make
+handoff`` and ``signoff run --release`` had not ended on this layout when
+this record was written.
