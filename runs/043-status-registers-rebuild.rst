@@ -323,8 +323,8 @@ and flat timing) read **SIGNOFF PASS cva_top: 29 passed; not applicable:
 frozen, antenna, rebuilt, faults, record**, with 14 figures written to
 ``runs/signoff.csv``: setup +12.3 ps at SS, hold +11.8 ps at SS, +8.35 ps at
 TT and +1.24 ps at FF (``u_share_adder/pair_sum[0][4]`` to the scan input of
-``pair_sum[0][26]``, func and shift), port skew 32.4 ps at SS (0 of 514
-port registers over 44.4 ps), clock skew 116.9 ps, clock slew 41.8 ps,
+``pair_sum[0][26]``, func and shift), port skew 32.4 ps at SS, 33.4 ps at TT and
+39.7 ps at FF (0 of 514 port registers over 44.4 ps), clock skew 116.9 ps, clock slew 41.8 ps,
 power 303.2 mW, IR 1.125%, 41,232 cells, 0 DRC and router violations.
 ``make flat-timing`` passed in both modes: func setup +15.7 ps at SS, hold
 +1.2 ps at FF, at the tile ports setup +82.5 ps at SS and hold +7.6 ps at
