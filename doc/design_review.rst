@@ -217,7 +217,7 @@ that the design as built carries and the run that covers it.
        views' 40 ps of slew instead of the data inputs' driver, whose delay
        that arrival leaves out (specification, Port budgets).
      - ``make handoff-compare`` over every port group in func and shift at
-       SS, TT and FF, flat and with the views (runs 041 and 042); run 042's
+       SS, TT and FF, flat and with the views (runs 042 and 044); run 044's
        reference registers are those of the top's sign-off
    * - R20
      - With the fast corner's integration SDC of release 1.0, hold from
@@ -226,10 +226,10 @@ that the design as built carries and the run that covers it.
        so an SoC run with the delivered files would open with a violation at
        the macro's pins.
      - high
-     - The reference of R19. Release 1.1 reads hold from ``wgt_data`` at FF
-       at +10.9 ps flat and +9.8 ps with the fast view.
-     - ``make handoff-compare``, which fails on any port below zero (run
-       042)
+     - The reference of R19. Release 1.2 reads hold from ``wgt_data`` at FF
+       at +10.3 ps flat and +9.5 ps with the fast view.
+     - ``make handoff-compare``, which fails on any port below zero (runs
+       042 and 044)
    * - R21
      - The macro's timing views carried no OCV on their delay arcs, because
        ``write_timing_model`` leaves the derates out and only the check arcs
@@ -241,9 +241,10 @@ that the design as built carries and the run that covers it.
        moved to the derated path at no load, late on the slow and typical
        views' latest paths and early on the fast view's earliest
        (``scripts/handoff_delays.py``). The tile's views, which the top's
-       flow reads, keep the old form until the top is built again.
+       flow reads, keep the old form, and the top of run 043 was built
+       with them.
      - ``make handoff-compare``, hold to every output at FF no kinder with
-       the view (runs 041 and 042)
+       the view (runs 042 and 044)
    * - R22
      - Each input check of the macro's views was one value, setup timed at
        the 170 ps that the view allows and hold at 10 ps. Once the
@@ -254,11 +255,11 @@ that the design as built carries and the run that covers it.
      - high
      - Setup is a table of the slew at the pin from 5 to 170 ps, and hold
        one value timed at 1 ps. The remaining hold kindness, at most
-       8.7 ps on the AHB inputs, comes from the long input wires behind
+       5.8 ps on the AHB inputs in run 044, comes from the long input wires behind
        those pins, whose delay the view times from an ideal ramp where
        flat timing puts more of it in the port's driver.
-     - ``make handoff-compare`` (run 042), which lists each group that
-       still reads kinder with its size
+     - ``make handoff-compare`` (runs 042 and 044), which lists each group
+       that still reads kinder with its size
    * - R23
      - STATUS read BUSY and COMPUTE_RESET straight from the synchronizers,
        while DONE and ABORTED were set from them one hclk edge later. At the
@@ -269,4 +270,6 @@ that the design as built carries and the run that covers it.
        sets DONE and ABORTED. START and LOAD are still refused from the
        synchronizers directly.
      - status_poll at the func periods and at 10 ns, and the end of every
-       operation in the other runs, where BUSY must not fall before DONE
+       operation in the other runs, where BUSY must not fall before DONE.
+       The top was laid out again with it in run 043 and signed off at
+       both levels in run 044

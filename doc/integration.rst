@@ -10,30 +10,26 @@ state. Port timing, the register map and the stream formats are specified in
 the Shebelle-CVA interface document.
 
 Figures name the run that made them (``runs/runs.csv`` and the run records).
-These notes describe release 1.1 (tag v1.1, commit 201db82): the tile of
-run 030 and the top of run 041, built on that tile with six post-route ECO
-passes, and the hand-off views built from them. Run 042 is the release
-run, ``make signoff`` from a clean checkout of 201db82, which took every
-flow stage from the build cache by its input sums and ran both levels'
-whole sign-off runs and the project's own checks on the final layouts,
-``signoff run --release`` at both levels, and ``make handoff`` and ``make
-handoff-check-cases`` in the same checkout. Release 1.0 (tag v1.0, run 035)
-was the top of run 033, and its hand-off had the faults listed in the
-design review (R19 to R22). In both releases STATUS can read BUSY 0 with
-neither DONE nor ABORTED for one hclk cycle at the end of an operation, and
-COMPUTE_RESET 1 before ABORTED (review row R23). A driver of these releases
-reads STATUS again when BUSY reads 0 without an outcome. The RTL of commit
-f94c735 removes this and matches the interface document, and a macro built
-from it has not been handed off yet.
+These notes describe release 1.2 (tag v1.2, commit b75193b), whose RTL
+holds the STATUS registers of commit f94c735. Both levels of its layout were
+built in run 043 from an empty build cache: the tile from the inputs of run
+030, to the same sign-off figures, and the top through detailed routing and
+six post-route ECO passes to GDS. Run 044 is the release run. It ran ``make
+signoff`` and ``signoff run --release`` at both levels from a clean clone of
+b75193b, taking every flow stage from the build cache by its inputs' sums,
+and built the hand-off with ``make handoff`` and ``make
+handoff-check-cases`` on the same commit. Releases 1.0 and 1.1 could show
+the STATUS read fault of review row R23, which release 1.2 removes, so a
+driver written for them can drop its second read of STATUS.
 
-Both levels read SIGNOFF PASS in run 042, the tile with 28 checks passing
-and the top with 30, and again with ``--release``. Of the 15 steps of
-``make signoff``, 13 passed and two of the project's own checks failed, both
-on the top and both listed in ``signoff/pending``. The top has 40,624
-standard cells, 36.8% over the 29,700 that the specification derives for it
-(Planned size) against the 10% allowed, and its cells fill 47.3% of its
-core against 46% plus one point. The macro is handed off with both checks
-open.
+Both levels read SIGNOFF PASS in run 044, the tile with 28 checks passing
+and the top with 30, and again with ``--release``. Of the 15 steps of ``make
+signoff``, 13 passed. Two of the project's own checks fail on the top
+(``cell-count-final`` and ``floorplan-check-final``), and both are listed in
+``signoff/pending``. The top has 41,232 standard cells, 38.8% over the
+29,700 that the specification derives for it (Planned size) against the 10%
+allowed, and its cells fill 47.3% of its core against 46% plus one point.
+The macro is handed off with both checks open.
 
 
 Instances and orientation
@@ -43,9 +39,9 @@ Both instances use the same views. Each may be placed in R0, MX, MY or R180,
 and in no orientation rotated by 90 degrees. This was checked in run 035 on
 the abstract that ``make handoff`` wrote, on ``flow/cva_top/pins.tcl`` and
 ``flow/cva_top/pdn.tcl``, on the cell orientations in the final DEF of each
-level (tile run 030, top run 033) and on the kit's technology LEF. The ECO
-passes of runs 038 to 041 move no pin or strap, and the abstract of run 042
-passes the same read-back:
+level (tile run 030, top run 033) and on the kit's technology LEF. The top of
+run 043 was built with the same pin and grid scripts, its ECO passes move no
+pin or strap, and the abstract of run 044 passes the same read-back:
 
 - The signal pins on the west and east edges are on M4 and M6, which are
   horizontal in the kit, and those on the north and south edges are on M7,
@@ -115,7 +111,7 @@ drive 4 fF. A budget is the delay allowed outside the macro, relative to the
 clock of the port, with a minimum of 0, so the macro meets hold at its pins
 with no delay outside. In shift mode every port has 20% of the 10 ns period
 (2 ns). The positions are the pin centres along the edge, measured from the
-south-west corner in R0, in the abstract of run 042. Pins on M4 and M6
+south-west corner in R0, in the abstract of run 044. Pins on M4 and M6
 alternate along the edge.
 
 .. list-table::
@@ -176,12 +172,15 @@ The budgets count from the clock arrival at the macro's registers, not from
 its clock pins (specification, Port budgets). At each corner the sign-off
 SDC counts every budget of a clock from the register nearest the mean
 arrival of that clock, at its late arrival for max delays and its early
-arrival for min delays. The integration SDCs count from the same registers,
-so an SoC run with the hand-off reads the margin that the macro's sign-off
-reads at each pin, within the views' own error (Estimates). A view has only
-its clock pin, so each port delay in the integration SDC holds the
+arrival for min delays. The integration SDCs count from a register picked in
+the same way, so an SoC run with the hand-off reads the margin that the
+macro's sign-off reads at each pin, within the views' own error (Estimates).
+For clk at SS and TT the hand-off picks another register than the sign-off of
+run 044 (``u_broadcast/east_data[294]`` and ``u_loader/bank_wdata[4]``), but
+the two registers' arrivals in sign-off differ by less than 0.1 ps. A view
+has only its clock pin, so each port delay in the integration SDC holds the
 register's arrival from the clock pin at 40 ps of clock slew. The hand-off
-of run 042 gives:
+of run 044 gives:
 
 .. list-table::
    :header-rows: 1
@@ -193,28 +192,28 @@ of run 042 gives:
      - Reference register
    * - SS
      - clk
-     - 683.8 / 593.0 ps
-     - ``u_cdc/cfg_bias[40]``
+     - 674.6 / 582.2 ps
+     - ``u_broadcast/east_data[129]``
    * - SS
      - hclk
-     - 271.4 / 231.1 ps
-     - ``u_regs/g_bias[6].word[18]``
+     - 274.2 / 233.7 ps
+     - ``u_regs/g_bias[4].word[3]``
    * - TT
      - clk
-     - 538.0 / 467.8 ps
-     - ``u_broadcast/east_data[3]``
+     - 528.8 / 462.1 ps
+     - ``u_line_buffer/planes_complete[0]``
    * - TT
      - hclk
-     - 215.1 / 182.8 ps
-     - ``u_cdc/shadow_config[15]``
+     - 217.1 / 185.9 ps
+     - ``u_regs/g_bias[4].word[30]``
    * - FF
      - clk
-     - 458.9 / 395.2 ps
-     - ``u_broadcast/east_data[487]``
+     - 451.5 / 390.6 ps
+     - ``u_loader/bank_wdata[14]``
    * - FF
      - hclk
-     - 182.9 / 156.1 ps
-     - ``u_cdc/shadow_config[23]``
+     - 186.0 / 158.2 ps
+     - ``u_cdc/shadow_config[269]``
 
 For these margins to hold at the SoC, its registers that exchange data with
 the macro must be clocked at the arrival of the clock at the macro's clock
@@ -222,19 +221,52 @@ pin plus the reference arrival of the corner, that is, the SoC's tree must
 treat each clock pin as a sink with that insertion delay. A register clocked
 earlier or later moves the margin of its ports by the difference. The
 views' max_clock_tree_path and min_clock_tree_path give the latest and
-earliest register of the whole tree (499.8 to 837.7 ps for clk at SS), not
+earliest register of the whole tree (489.9 to 797.9 ps for clk at SS), not
 the reference, and must not be used for balancing.
 
 Sign-off holds every port register of clk within 44.4 ps of the mean
-arrival (port skew). The port skew of clk is 37.8, 38.8 and 41.2 ps at SS,
-TT and FF, the latest register being ``u_output/read_pointer[3]`` at every
-corner, and no port register is over (run 041). With the integration SDCs,
-flat and with the views, no port misses setup or hold at SS, TT or FF in
-either mode. The thinnest port margins are hold from ``wgt_data`` at FF
-(+10.9 ps flat, +9.8 ps with the fast view) and hold to ``vout_data`` at FF
-(+25.8 ps flat, +9.1 ps with the fast view), and setup from ``wgt_data`` at
-SS (+17.6 ps flat, +17.5 ps with the slow view), in ``compare.txt`` of run
-042.
+arrival (port skew). In run 044 the port skew of clk is 32.4, 33.4 and 39.7
+ps at SS, TT and FF, and none of the 514 port registers is over. At SS the
+farthest port register is ``u_window_buffer/read_data[376]``, early, and at
+TT and FF it is ``u_share_adder/arrival_data[28]``, late. With the integration
+SDCs, flat and with the views, no port misses setup or hold at SS, TT or FF
+in either mode. The thinnest port margins in ``compare.txt`` of run 044, in
+func mode, are these (the slow view for setup, the fast view for hold):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 12 21 21
+
+   * - Port group
+     - Check
+     - Corner
+     - Flat
+     - With the view
+   * - ``vin_valid``
+     - hold
+     - FF
+     - +10.2 ps
+     - +8.8 ps
+   * - ``wgt_data``
+     - hold
+     - FF
+     - +10.3 ps
+     - +9.5 ps
+   * - ``vout_data``
+     - hold
+     - FF
+     - +26.6 ps
+     - +10.1 ps
+   * - ``wgt_valid``
+     - setup
+     - SS
+     - +16.5 ps
+     - +16.3 ps
+   * - ``wgt_data``
+     - setup
+     - SS
+     - +17.5 ps
+     - +17.4 ps
 
 
 Clocks and resets
@@ -264,7 +296,7 @@ clk and hclk are asynchronous and may come from unrelated sources. Only
 configuration, status and reset state cross between them, through two-flop
 synchronizers and the request and acknowledge handshake of ``cva_cdc``. The
 sign-off check ``crossings`` finds 287 crossings, rst_n included, each with
-its scheme (run 042). The macro bounds the crossing paths inside itself. In
+its scheme (run 044). The macro bounds the crossing paths inside itself. In
 func mode clk must run at least twice as fast as hclk (Shebelle-CVA
 specification, Clocks), and hclk must not stop while a request is pending or
 an operation runs. The reset stretch
@@ -340,9 +372,8 @@ The testbench asserts the first and the last of these rules, and nothing
 checks the second.
 
 Every flop is a scan flop. The chains below were traced on the final
-netlists of the tile (run 030) and the top (run 041) by ``make
-scan-shift-final`` in run 042, which shifted a pattern through each of them
-without a mismatch.
+netlists of both levels by ``make scan-shift-final`` in run 044, which
+shifted a pattern through each of them without a mismatch.
 
 .. list-table::
    :header-rows: 1
@@ -371,7 +402,7 @@ without a mismatch.
    * - 39
      - scan_in[39], scan_out[39]
      - hclk
-     - 588
+     - 590
      - no
 
 A full load takes 696 shift cycles, or 6.96 us at 10 ns. The chains exist
@@ -406,7 +437,7 @@ specification (Power):
        from x = 13.36 um (left edges)
 
 Sign-off's IR analysis holds every M9 strap of a net at the ideal supply over
-its whole length (VDD and VSS over their 31 straps each in run 042). No
+its whole length (VDD and VSS over their 31 straps each in run 044). No
 other feed points and no bump pitch were assumed. The macro's budget
 therefore starts at the straps, and any drop along them or above them, in the
 SoC grid, its vias and bumps, falls in the SoC's budget. Each instance is
@@ -425,21 +456,21 @@ add.
      - Limit
      - Load
    * - tile
-     - 042
+     - 044
      - 0.152%
      - 0.150%
      - 0.5%
      - the tile's own power
    * - top
-     - 042
+     - 044
      - 1.125%
      - 1.104%
      - 1.5%
      - each tile at one node of its M6 pins
    * - top
-     - 042, ``make ir-spread``
-     - 0.773%
-     - 0.730%
+     - 044, ``make ir-spread``
+     - 0.759%
+     - 0.720%
      - 1.5%
      - each tile spread over its M6 pins
 
@@ -459,8 +490,8 @@ FF have no figure.
      - Macro
      - Tile
    * - TT
-     - 303.4 mW (run 042)
-     - 18.53 mW (run 042)
+     - 303.2 mW (run 044)
+     - 18.52 mW (run 044)
    * - SS
      - no figure
      - no figure
@@ -468,10 +499,10 @@ FF have no figure.
      - no figure
      - no figure
 
-The 303.4 mW count each tile at the 18.53 mW of the tile's own sign-off run,
+The 303.2 mW count each tile at the 18.52 mW of the tile's own sign-off run,
 whose layout is the one in the macro, and are split into 148.2 mW in the
-tiles, 117.1 mW in the SRAMs and 38.1 mW in the top's cells (``make
-throughput-power``, run 042). The SRAM share is the 59.1 mW of their Liberty
+tiles, 117.1 mW in the SRAMs and 38.0 mW in the top's cells (``make
+throughput-power``, run 044). The SRAM share is the 59.1 mW of their Liberty
 plus the specification's 58 mW for the IR analysis (3 mW a 256x128 macro,
 4 mW a 64x256 macro), which sign-off adds on top. It is an estimate.
 
@@ -484,7 +515,7 @@ sensor and process monitor, one set for each instance. In the macro's frame
 it spans (213.95, 197.60) to (233.95, 217.60) um, centred at (223.95, 207.60)
 um, 45% of the width from the west edge and 55% of the height from the south
 edge. Its position in each orientation is in the orientation table. It holds
-no cells and no shapes on M1 to M4 (``make keepout-check``, run 042), and the
+no cells and no shapes on M1 to M4 (``make keepout-check``, run 044), and the
 macro's M1 and M2 rails stop at its edge. M5 to M9 above it may carry the
 macro's signals and power mesh.
 
@@ -502,8 +533,9 @@ Estimates
 Timing that involves an SRAM rests on the SRAMs' typical-only Liberty (218 ps
 from clock to output, 50 ps of setup and hold at every corner, derated by
 10%) and is an estimate at every corner. The top's sign-off times the tiles
-through their Liberty views, written from the tile of run 030 as follows
-(``flow/abstract.tcl`` and ``flow/merge_view.py``).
+through their Liberty views, which ``make tile-views`` wrote in run 043 from
+the tile of that run as follows (``flow/abstract.tcl`` and
+``flow/merge_view.py``).
 
 - Every input check is timed again with the SDC's 5% derates, setup at the
   200 ps that the view allows on the data inputs as max_transition and hold
@@ -514,8 +546,8 @@ through their Liberty views, written from the tile of run 030 as follows
   is read with the slow view and hold with the fast one.
 - The clock pin is timed at 40 ps of slew.
 
-The tile's views enter the top's flow, so they keep this form until the top
-is built again. The macro's hand-off views (``scripts/handoff_liberty.tcl``
+The top of run 043 was built and signed off with the tile's views in this
+form. The macro's hand-off views (``scripts/handoff_liberty.tcl``
 and ``scripts/handoff_delays.py``) differ in two ways. Each data input's
 setup check is a table of the slew at the pin, from 5 ps to the 170 ps that
 the view allows, and hold is one value, timed at 1 ps. Each output's
@@ -524,7 +556,7 @@ path at no load, late on the slow and typical views and early on the fast
 view, so the views carry the SDC's OCV on their delay arcs as on their
 checks.
 
-``make tile-port-slack`` in run 042 reads the worst slack through each port
+``make tile-port-slack`` in run 044 reads the worst slack through each port
 group of the eight tile copies in func mode, once with the tile's views and
 once with both netlists flat (views / flat, in ps, R0 the south row and MX
 the mirrored north row):
@@ -539,42 +571,42 @@ the mirrored north row):
      - Hold at FF, R0
      - Hold at FF, MX
    * - bc
-     - 30.0 / 65.3
-     - 57.0 / 67.7
-     - 52.9 / 57.3
-     - 81.1 / 82.0
+     - 77.7 / 97.2
+     - 42.7 / 82.5
+     - 77.9 / 75.0
+     - 67.6 / 60.5
    * - wt_data
-     - 324.5 / 372.1
-     - 378.0 / 405.0
-     - 70.2 / 65.7
-     - 142.4 / 142.8
+     - 383.1 / 413.2
+     - 460.4 / 484.0
+     - 121.0 / 110.9
+     - 123.0 / 113.7
    * - rst
-     - 236.2 / 266.3
-     - 97.7 / 109.6
-     - 35.2 / 42.6
-     - 193.4 / 198.8
+     - 248.5 / 267.4
+     - 85.2 / 121.6
+     - 112.9 / 122.4
+     - 205.2 / 200.3
    * - ps
-     - 351.8 / 334.8
-     - 195.6 / 199.7
-     - 24.9 / 18.5
-     - 27.1 / 21.3
+     - 354.1 / 344.0
+     - 173.3 / 182.8
+     - 16.8 / 7.6
+     - 22.4 / 13.6
    * - scan_in
-     - 187.0 / 225.4
-     - 104.6 / 125.8
-     - 32.9 / 34.9
-     - 138.0 / 141.2
+     - 235.6 / 260.4
+     - 100.7 / 122.3
+     - 51.7 / 41.0
+     - 104.6 / 97.2
    * - scan_out
-     - 389.6 / 369.2
-     - 160.6 / 134.7
-     - 93.8 / 107.1
-     - 221.2 / 235.3
+     - 379.2 / 366.2
+     - 186.2 / 138.3
+     - 109.9 / 119.5
+     - 219.0 / 229.1
 
-The views read better than flat in 6 of the 24 entries, by at most 25.9 ps
+The views read better than flat in 12 of the 24 entries, by at most 47.9 ps
 (the scan outputs' setup at SS on the mirrored row), and every group passes
-flat. ``make flat-timing`` in run 042 passes in both modes. In func mode it
-reads setup +12.8 ps at SS and hold +3.6 ps at FF, and at the tile ports
-setup +65.3 ps at SS (+67.7 ps on the mirrored row) and hold +18.5 ps at FF.
-Shift mode reads the same hold.
+flat. ``make flat-timing`` in run 044 passes in both modes. In func mode it
+reads setup +15.7 ps at SS and hold +1.2 ps at FF, and at the tile ports
+setup +82.5 ps at SS, on the mirrored row, and hold +7.6 ps at FF (+13.6 ps
+on the mirrored row). Shift mode reads the same hold.
 
 .. list-table::
    :header-rows: 1
@@ -583,44 +615,43 @@ Shift mode reads the same hold.
    * - Figure
      - Run
      - Rests on
-   * - Sign-off setup +13.6 ps at SS, hold +4.6 ps at FF
-     - 041, 042
+   * - Sign-off setup +12.3 ps at SS, hold +1.24 ps at FF
+     - 043, 044
      - tile views and SRAM model
-   * - Flat setup +12.8 ps at SS and hold +3.6 ps at FF in func mode
+   * - Flat setup +15.7 ps at SS and hold +1.2 ps at FF in func mode
        (``make flat-timing``), the same hold in shift mode
-     - 042
+     - 043, 044
      - SRAM model
-   * - Power 303.4 mW and the IR drop
-     - 042
+   * - Power 303.2 mW and the IR drop
+     - 043, 044
      - SRAM power from Liberty plus the specification's figure, tile power
        of the tile's own sign-off run
    * - Hand-off timing views of the macro
-     - 042, layouts of runs 030 and 041
+     - 044, layouts of run 043
      - ``write_timing_model`` with the derates put back, the tile's views
        and the SRAM model
 
 ``make handoff-compare`` reads the worst setup and hold slack of every port
 group with the macro's views and flat on both netlists, each with the
-integration SDC of its corner and mode (``compare.txt``, run 042). Setup at
+integration SDC of its corner and mode (``compare.txt``, run 044). Setup at
 SS read with the slow view is no kinder than flat in any group but
-``vin_data``, 0.2 ps kinder, which is the linear interpolation of the setup
+``vin_data``, 0.1 ps kinder, which is the linear interpolation of the setup
 table between its slews. Hold at FF read with the fast view is no kinder than
-flat at any output (the views 10.5 to 25.6 ps pessimistic, the least margin
-+9.1 ps with the view on ``vout_data``) and at the stream and scan inputs,
-but up to 8.7 ps kinder on the AHB
-inputs (``cfg_hready`` most, ``cfg_hsize`` 4.9 ps, the others 0.5 to 2.8
-ps). Those pins are followed by long wires to the slave, whose delay the
-view times from an ideal ramp at the pin, where flat timing puts more of it
-in the port's driver. Their hold margins are 42.3 ps or more flat. In shift
-mode ``rst_n`` reads 1,230 ps kinder with the slow view, because the views
-leave out the reset bypass, a path of the shift period only. Read with the
-other views, the outputs come out kinder by the spread between their latest
-and earliest paths, most on ``cfg_hrdata`` (up to 334 ps for hold at SS and
-234 ps for setup at FF), so hold at the SoC must be read with the fast view.
-The views also hold checks that shift mode does not make (362 port bits, the
-stream inputs among them), because they carry one set of arcs for both
-modes. No port misses setup or hold at any corner in either mode, with the
-views or flat.
+flat at any output (the views 11.2 to 25.4 ps pessimistic, the least margin
++10.1 ps with the view on ``vout_data``) or at the stream, scan and reset
+inputs, but up to 5.8 ps kinder on the AHB inputs (``cfg_hready`` most,
+``cfg_hwrite`` 4.2 ps, the others 1.2 to 4.0 ps). Those pins are followed by
+long wires to the slave, whose delay the view times from an ideal ramp at the
+pin, where flat timing puts more of it in the port's driver. Their hold
+margins are 53.9 ps or more flat. In shift mode ``rst_n`` reads 1,223 ps
+kinder with the slow view, because the views leave out the reset bypass, a
+path of the shift period only. Read with the other views, the outputs come
+out kinder by the spread between their latest and earliest paths, most on
+``cfg_hrdata`` (up to 278 ps for hold at SS and 286 ps for setup at FF), so
+hold at the SoC must be read with the fast view. The views also hold checks
+that shift mode does not make (362 port bits, the stream inputs among them),
+because they carry one set of arcs for both modes. No port misses setup or
+hold at any corner in either mode, with the views or flat.
 
 Release 1.0's hand-off (run 035) counted the ports from registers picked in
 the view session, so hold from ``wgt_data[6]`` at FF read -4.1 ps flat and
@@ -646,8 +677,8 @@ zero (``handoff-compare``), and writes ``MANIFEST.txt`` with the size and
 sha256 of every file, stopping at the first step that fails. The targets
 are in ``flow/handoff.mk``.
 
-The views of run 042 were built from the tile of run 030 and the top of run
-041 in a clean checkout of 201db82, in 9.9 minutes, and pass every read-back
+The views of run 044 were built from the tile and the top of run 043 on the
+tree of b75193b, in 20.3 minutes, and pass every read-back
 (``build/handoff_work/check_*.log``):
 
 .. list-table::
@@ -667,11 +698,11 @@ The views of run 042 were built from the tile of run 030 and the top of run
    * - Timing views, func and shift at SS, TT and FF
      - PASS in all six. 506 pins and 19 port paths each
 
-``make handoff-check-cases`` in the same checkout then saw each read-back
-fail on its damaged
-copy: the GDS cut to half its length did not read, the LEF cut to half was
-discarded by the LEF reader, the LEF without vin_valid had 505 signal pins
-against 506 ports, and the slow view cut to half stopped on a syntax error.
+``make handoff-check-cases`` on the same tree then saw each read-back fail on
+its damaged copy: the GDS cut to half its length did not read, the LEF cut to
+half was discarded by the LEF reader, the LEF without ``vin_valid`` had 505
+signal pins against 506 ports, and the slow view cut to half stopped on a
+syntax error.
 
 .. list-table::
    :header-rows: 1

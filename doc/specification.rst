@@ -1091,9 +1091,10 @@ steps down one size where every hold path through it keeps 10 ps, and hold
 is then repaired to 10 ps. It sizes no other cell for setup: on the last
 setup path (``wgt_valid`` into the loader's word
 counter, every cell SLVT), sizing any cell up read worse on the extraction
-(run 039). The path's two wires moved from M2 to M5 onto M4 to M6 and take
-27.7 and 14.3 ps instead of 47.4 and 27.1 ps, and the top's setup margin at
-SS is +13.6 ps (run 041).
+(run 039). The path's two wires moved from M2 to M5 onto M4 to M6 and took
+27.7 and 14.3 ps instead of 47.4 and 27.1 ps (run 041). On the top of run
+043 the pass put 14 repeaters on routed slew and made two wires again, and
+the top's setup margin at SS is +12.3 ps (run 044).
 
 Planned size
 ------------
@@ -1341,37 +1342,34 @@ signed off only when its whole sign-off run reads SIGNOFF PASS. The
 project's own checks measure what that command does not, on the same final
 layouts, and a check that fails stays open in ``signoff/pending``.
 
-The top is that of run 041, built by the flow of commit 201db82 from the RTL
-before commit f94c735, which changed STATUS in ``cva_ahb_regs`` (review row
-R23). Run 043 laid the top out again with that RTL through all six ECO
-passes to GDS (41,232 cells), and its whole sign-off run reads SIGNOFF PASS
-(29 checks, setup +12.3 ps at SS, hold +1.24 ps at FF); flat timing passes
-(setup +15.7 ps at SS, hold +1.2 ps at FF). The tables below, the hand-off
-and the tile-port slack are still those of run 042 on release 1.1's layout. The SRAM
-clock chains of its tree end beside each SRAM's clock pin
-(``flow/sram_clocks.tcl``, run 037), and its post-route ECO has six passes
-(runs 038, 039 and 041). The sixth (``flow/cva_top/eco_routed.tcl``)
-repairs slew on the routed wires, makes the two long wires of the
-``wgt_valid`` path again under new names so that the global router routes
-them on M4 to M6, and repairs hold to 10 ps (run 041,
-``runs/041-top-eco-pass6-wires.rst``). The tile is that of run 030. Run 042
-(``runs/042-release.rst``), the release run of release 1.1, is one ``make
-signoff`` from a clean clone of 201db82, which took every flow stage from the
-build cache by its inputs' sums. In it both levels read SIGNOFF PASS (the
-tile 28 checks, the top 30), the top with setup +13.6 ps at SS and hold +4.58
-ps at FF, flat timing of both final netlists meets setup and hold at SS and
-FF in both modes, and 13 of its 15 steps pass.
+The final layouts are those of run 043
+(``runs/043-status-registers-rebuild.rst``), built from an empty build cache
+by the flow of commit 5d1bf57: the tile from the inputs of run 030, which it
+matches in every sign-off figure, and the top from the RTL in which STATUS
+reads BUSY and COMPUTE_RESET from registers (review row R23). The SRAM clock
+chains of the top's tree end beside each SRAM's clock pin
+(``flow/sram_clocks.tcl``), and its post-route ECO has six passes, the last
+of which (``flow/cva_top/eco_routed.tcl``) repairs slew on the routed wires,
+routes the wires of paths short of setup again on M4 to M7 and repairs hold
+to 10 ps.
+
+Release 1.2 is commit b75193b (tag v1.2). Run 044 (``runs/044-release.rst``)
+judges it with one ``make signoff`` from a clean clone of the commit, which
+took every flow stage from the build cache by its inputs' sums,
+``signoff run --release`` at both levels and ``make handoff``. In it both
+levels read SIGNOFF PASS (the tile 28 checks, the top 30) and again with
+``--release``, the top with setup +12.3 ps at SS and hold +1.24 ps at FF,
+flat timing of both final netlists meets setup and hold at SS and FF in both
+modes, and 13 of the 15 steps of ``make signoff`` pass.
 
 The macro is not signed off as a whole. Two of the project's own checks fail
-on the top and stay open in ``signoff/pending``. These are its size (40,624
-standard cells, 36.8% over its planned 29,700 against 10%) and its
+on the top and stay open in ``signoff/pending``. These are its size (41,232
+standard cells, 38.8% over its planned 29,700 against 10%) and its
 utilization (47.3% against 46% plus one point). Run 034
 (``runs/034-top-size.rst``) counts where the cells come from and made three
-attempts. Run 037 found and fixed the SRAM clock chains' long last nets, the
-main cause of the global route's hold buffers, and the top built again with
-that fix had 3,732 hold cells after five ECO passes (run 038) where release
-1.0 had 5,085, but both figures stay over their bars. The figures in this
-chapter are those of run 042 unless they name another run.
+attempts, and run 037 found and fixed the main cause of the global route's
+hold buffers, but both figures stay over their bars. The figures in this
+chapter are those of run 044.
 
 Make targets
 ------------
@@ -1491,8 +1489,8 @@ committed.
 Check results
 -------------
 
-Every check of both levels in run 042's whole sign-off runs (``make
-signoff`` from a clean clone of 201db82) is listed below with its status,
+Every check of both levels in run 044's whole sign-off runs (``make
+signoff`` from a clean clone of b75193b) is listed below with its status,
 items passed and figures, as ``scripts/signoff_summary.py`` prints them from
 the reports.
 
@@ -1523,7 +1521,7 @@ the reports.
      - PASS, 24 of 24
    * - size
      - PASS, 2 of 2: 30,014 cells after synthesis
-     - PASS, 2 of 2: 25,465 cells after synthesis
+     - PASS, 2 of 2: 25,715 cells after synthesis
    * - equiv
      - PASS, 5 of 5
      - PASS, 6 of 6
@@ -1541,7 +1539,7 @@ the reports.
      - N/A
    * - placement
      - PASS, 4 of 4: 29,932 cells, 58.7%
-     - PASS, 4 of 4: 40,624 cells, 47.3%
+     - PASS, 4 of 4: 41,232 cells, 47.3%
    * - macros
      - N/A
      - PASS, 15 of 15
@@ -1556,7 +1554,7 @@ the reports.
      - N/A
    * - power
      - PASS, 3 of 3: 18.5 mW
-     - PASS, 4 of 4: 303.4 mW
+     - PASS, 4 of 4: 303.2 mW
    * - ir
      - PASS, 2 of 2: 0.152%
      - PASS, 2 of 2: 1.125%
@@ -1575,11 +1573,11 @@ the reports.
    * - slack
      - PASS, 30 of 30: setup SS 23.9 ps, hold SS 17.3 ps, TT 16.3 ps, FF
        8.85 ps
-     - PASS, 36 of 36: setup SS 13.6 ps, hold SS 16.3 ps, TT 11.3 ps, FF
-       4.58 ps
+     - PASS, 36 of 36: setup SS 12.3 ps, hold SS 11.8 ps, TT 8.35 ps, FF
+       1.24 ps
    * - clocks
      - PASS, 10 of 10: skew 24.6 ps, port skew 13.6 ps, slew 24.7 ps
-     - PASS, 16 of 16: skew 167.8 ps, port skew 41.2 ps, slew 38.7 ps
+     - PASS, 16 of 16: skew 116.9 ps, port skew 39.7 ps, slew 41.8 ps
    * - electrical
      - PASS, 13 of 13
      - PASS, 13 of 13
@@ -1588,10 +1586,10 @@ the reports.
      - PASS, 21 of 21
    * - constrained
      - PASS, 19 of 19: 10,652 endpoints
-     - PASS, 19 of 19: 38,659 endpoints
+     - PASS, 19 of 19: 38,669 endpoints
    * - exceptions
      - PASS, 3 of 3: 4 exceptions, 0 endpoints covered
-     - PASS, 3 of 3: 10 exceptions, 10,938 endpoints covered
+     - PASS, 3 of 3: 10 exceptions, 10,940 endpoints covered
    * - rebuilt
      - N/A
      - N/A
@@ -1608,7 +1606,7 @@ the reports.
      - PASS, 15 of 15
      - PASS, 16 of 16
 
-The project's own checks on the same layouts (run 042's ``make signoff``)
+The project's own checks on the same layouts (run 044's ``make signoff``)
 are:
 
 .. list-table::
@@ -1623,14 +1621,15 @@ are:
      - 128.00 cycles a block everywhere; power as in the power check above
    * - ``flat-timing``
      - pass
-     - setup +12.8 ps at SS, hold +3.6 ps at FF, both modes
+     - setup +15.7 ps at SS, hold +1.2 ps at FF, both modes; at the tile
+       ports setup +82.5 ps at SS, hold +7.6 ps at FF
    * - ``tile-port-slack``
      - ran
      - tables in the next section
    * - ``clock-branches``
      - ran
-     - tile branch means 241.7 to 262.9 ps at SS (spread 21.2 ps); top 593.8
-       to 684.4 ps (spread 90.6 ps; release 1.0 85.5 ps)
+     - tile branch means 241.7 to 262.9 ps at SS (spread 21.2 ps); top 607.3
+       to 676.5 ps (spread 69.3 ps)
    * - ``four-state``
      - pass
      - 60 items known in every sample
@@ -1642,20 +1641,20 @@ are:
      - 21.6%, 8.0%, 19.6%
    * - ``cell-count-final``
      - fail
-     - top 40,624, +36.8% over 29,700 (open, runs 034 and 041); tile +2.2%
+     - top 41,232, +38.8% over 29,700 (open); tile +2.2%
    * - ``floorplan-check-final``
      - fail
-     - top utilization 47.3% (open, runs 034 and 041); every other item of
-       both levels passes
+     - top utilization 47.3% (open); every other item of both levels passes
    * - ``route-usage``
      - pass
-     - global-route usage around the keep-out (``runs/top-congestion.png``)
+     - global-route usage around the keep-out, M5 37.0% mean over it
+       (``runs/top-congestion.png``)
    * - ``keepout-check``
      - pass
      - no cell, no M1-M4 shape inside
    * - ``ir-spread``
      - pass
-     - 1.091% / 0.773% VDD, 1.072% / 0.730% VSS (point / spread)
+     - 1.091% / 0.759% VDD, 1.072% / 0.720% VSS (point / spread)
 
 One tile abstract for every copy
 --------------------------------
@@ -1664,7 +1663,7 @@ The same LEF and Liberty views serve all eight tiles, the mirrored north row
 (MX) included. The tables give the slack through each port group, worst over
 the tiles of each orientation, as the top's sign-off reads it with the views
 and as flat timing of both netlists reads it (``make tile-port-slack`` of run
-042, tables by ``scripts/port_slack_table.py``). Groups with no timed path
+044, tables by ``scripts/port_slack_table.py``). Groups with no timed path
 are left out.
 
 .. list-table:: func, SS (ps, views / flat)
@@ -1677,35 +1676,35 @@ are left out.
      - Hold R0
      - Hold MX
    * - bc
-     - 30.0 / 65.3
-     - 57.0 / 67.7
-     - 103.2 / 111.6
-     - 106.2 / 113.3
+     - 77.7 / 97.2
+     - 42.7 / 82.5
+     - 137.9 / 140.6
+     - 149.1 / 134.0
    * - wt_data
-     - 324.5 / 372.1
-     - 378.0 / 405.0
-     - 46.6 / 37.3
-     - 119.8 / 119.1
+     - 383.1 / 413.2
+     - 460.4 / 484.0
+     - 134.2 / 113.0
+     - 116.8 / 97.1
    * - rst
-     - 236.2 / 266.3
-     - 97.7 / 109.6
-     - 144.3 / 158.9
-     - 363.1 / 372.8
+     - 248.5 / 267.4
+     - 85.2 / 121.6
+     - 169.8 / 183.8
+     - 324.9 / 315.0
    * - ps
-     - 351.8 / 334.8
-     - 195.6 / 199.7
-     - 52.0 / 25.9
-     - 75.5 / 57.1
+     - 354.1 / 344.0
+     - 173.3 / 182.8
+     - 110.6 / 105.4
+     - 46.7 / 40.2
    * - scan_in
-     - 187.0 / 225.4
-     - 104.6 / 125.8
-     - 90.0 / 94.2
-     - 199.8 / 206.4
+     - 235.6 / 260.4
+     - 100.7 / 122.3
+     - 108.8 / 93.6
+     - 192.8 / 184.3
    * - scan_out
-     - 389.6 / 369.2
-     - 160.6 / 134.7
-     - 160.2 / 167.5
-     - 370.7 / 363.4
+     - 379.2 / 366.2
+     - 186.2 / 138.3
+     - 197.0 / 187.5
+     - 341.5 / 340.2
 
 .. list-table:: func, FF (ps, views / flat)
    :header-rows: 1
@@ -1717,35 +1716,35 @@ are left out.
      - Hold R0
      - Hold MX
    * - bc
-     - 342.4 / 362.5
-     - 348.8 / 357.3
-     - 52.9 / 57.3
-     - 81.1 / 82.0
+     - 335.9 / 349.1
+     - 329.6 / 361.1
+     - 77.9 / 75.0
+     - 67.6 / 60.5
    * - wt_data
-     - 439.1 / 461.8
-     - 476.3 / 489.5
-     - 70.2 / 65.7
-     - 142.4 / 142.8
+     - 487.4 / 501.4
+     - 524.4 / 536.5
+     - 121.0 / 110.9
+     - 123.0 / 113.7
    * - rst
-     - 519.1 / 538.6
-     - 394.9 / 403.4
-     - 35.2 / 42.6
-     - 193.4 / 198.8
+     - 453.3 / 465.8
+     - 333.1 / 356.7
+     - 112.9 / 122.4
+     - 205.2 / 200.3
    * - ps
-     - 555.8 / 543.2
-     - 469.2 / 464.9
-     - 24.9 / 18.5
-     - 27.1 / 21.3
+     - 594.6 / 581.9
+     - 478.2 / 478.7
+     - 16.8 / 7.6
+     - 22.4 / 13.6
    * - scan_in
-     - 395.7 / 424.0
-     - 279.2 / 296.6
-     - 32.9 / 34.9
-     - 138.0 / 141.2
+     - 379.1 / 396.2
+     - 281.1 / 295.1
+     - 51.7 / 41.0
+     - 104.6 / 97.2
    * - scan_out
-     - 494.7 / 459.4
-     - 326.8 / 288.9
-     - 93.8 / 107.1
-     - 221.2 / 235.3
+     - 509.4 / 478.9
+     - 348.9 / 301.8
+     - 109.9 / 119.5
+     - 219.0 / 229.1
 
 .. list-table:: shift, SS (ps, views / flat)
    :header-rows: 1
@@ -1757,35 +1756,35 @@ are left out.
      - Hold R0
      - Hold MX
    * - bc
-     - 9141.1 / 9176.4
-     - 9168.1 / 9178.8
-     - 103.2 / 111.6
-     - 106.2 / 113.3
+     - 9188.9 / 9208.3
+     - 9153.8 / 9193.7
+     - 137.9 / 140.6
+     - 149.1 / 134.0
    * - wt_data
-     - 9435.6 / 9483.2
-     - 9489.1 / 9516.1
-     - 46.6 / 37.3
-     - 119.8 / 119.1
+     - 9494.2 / 9524.4
+     - 9571.5 / 9595.1
+     - 134.2 / 113.0
+     - 116.8 / 97.1
    * - rst
-     - 9718.2 / 8765.1
-     - 9589.1 / 8632.1
+     - 9774.9 / 8809.8
+     - 9623.6 / 8667.2
      - \- / -
      - \- / -
    * - ps
-     - 9462.9 / 9445.9
-     - 9306.8 / 9310.8
-     - 52.0 / 25.9
-     - 75.5 / 57.1
+     - 9465.2 / 9455.1
+     - 9284.4 / 9293.9
+     - 110.6 / 105.4
+     - 46.7 / 40.2
    * - scan_in
-     - 7475.9 / 7514.3
-     - 7393.5 / 7414.7
-     - 90.0 / 94.2
-     - 199.8 / 206.4
+     - 7524.5 / 7549.3
+     - 7389.6 / 7411.2
+     - 108.8 / 93.6
+     - 192.8 / 184.3
    * - scan_out
-     - 7678.5 / 7658.1
-     - 7449.5 / 7423.6
-     - 160.2 / 167.5
-     - 370.7 / 363.4
+     - 7668.1 / 7655.0
+     - 7475.1 / 7427.2
+     - 197.0 / 187.5
+     - 341.5 / 340.2
 
 .. list-table:: shift, FF (ps, views / flat)
    :header-rows: 1
@@ -1797,76 +1796,94 @@ are left out.
      - Hold R0
      - Hold MX
    * - bc
-     - 9453.5 / 9473.6
-     - 9459.9 / 9468.4
-     - 52.9 / 57.3
-     - 81.1 / 82.0
+     - 9447.0 / 9460.2
+     - 9440.7 / 9472.2
+     - 77.9 / 75.0
+     - 67.6 / 60.5
    * - wt_data
-     - 9550.2 / 9573.0
-     - 9587.4 / 9600.6
-     - 70.2 / 65.7
-     - 142.4 / 142.8
+     - 9598.5 / 9612.5
+     - 9635.5 / 9647.6
+     - 121.0 / 110.9
+     - 123.0 / 113.7
    * - rst
-     - 9840.8 / 9245.4
-     - 9741.0 / 9148.8
+     - 9849.3 / 9258.6
+     - 9735.5 / 9152.2
      - \- / -
      - \- / -
    * - ps
-     - 9666.9 / 9654.3
-     - 9580.3 / 9576.0
-     - 24.9 / 18.5
-     - 27.1 / 21.3
+     - 9705.7 / 9693.0
+     - 9589.3 / 9589.8
+     - 16.8 / 7.6
+     - 22.4 / 13.6
    * - scan_in
-     - 7684.6 / 7712.9
-     - 7568.1 / 7585.5
-     - 32.9 / 34.9
-     - 138.0 / 141.2
+     - 7668.0 / 7685.1
+     - 7570.0 / 7584.0
+     - 51.7 / 41.0
+     - 104.6 / 97.2
    * - scan_out
-     - 7783.6 / 7748.3
-     - 7615.7 / 7577.8
-     - 93.8 / 107.1
-     - 221.2 / 235.3
+     - 7798.2 / 7767.8
+     - 7637.8 / 7590.7
+     - 109.9 / 119.5
+     - 219.0 / 229.1
 
-In func mode the views read setup into the tiles 8.5 to 47.6 ps pessimistic,
-because their input checks are timed at the 200 ps slew they allow. The
-tiles' outputs read up to 25.9 ps optimistic for setup at SS and 37.9 ps at
-FF, because their clock-to-output arcs carry no OCV derate and a view holds
-only the latest arc at SS and the earliest at FF. Hold at the partial-sum
-outputs (``ps``) reads up to 26.1 ps optimistic at SS and 6.4 ps at FF, where
-flat timing still reads +18.5 ps. In shift mode the tile reset reads up to
-957.0 ps optimistic, since the views are written with ``test_mode`` at 0 and
-leave out the test-mode reset bypass, a shift-period path with more than 8.5
-ns to spare. ``runs/035-release.rst`` gives each case for release 1.0.
+In func mode the views read setup into the tiles 12.1 to 39.8 ps
+pessimistic, because their input checks are timed at the 200 ps slew they
+allow. The tiles' outputs read up to 47.9 ps optimistic for setup at SS and
+47.1 ps at FF (``scan_out`` on the mirrored row), because their
+clock-to-output arcs carry no OCV derate and a view holds only the latest arc
+at SS and the earliest at FF. Hold reads kinder with the views in most
+groups, by up to 21.2 ps at SS (``wt_data`` into the south row) and 10.7 ps
+at FF (``scan_in``). The least hold flat is +7.6 ps at FF, at the partial-sum
+outputs (``ps``) of the south row, where the views read +16.8 ps. In shift
+mode the tile reset reads up to 965.1 ps optimistic, since the views are
+written with ``test_mode`` at 0 and leave out the test-mode reset bypass, a
+shift-period path with more than 8.6 ns to spare.
 
 Open items
 ----------
 
-The top's cell count and utilization stay open (``signoff/pending``, runs
-034, 037 to 039 and 041). The cause of most of the global route's hold
-buffers was found in run 037, where every SRAM's clock pin, 25 fF, hung 52 to
-68 um of wire from the last buffer of its clock chain. With the chain ending
-beside the pin the top was built again from its tree (run 038). It had 3,732
-hold cells where release 1.0 had 5,085, but 40,612 cells after five ECO
-passes and 47.30% utilization. The broadcast's repeaters (5,990 in release
-1.0) are the larger share. Against the plan derived from its netlist and
-floorplan (Planned size) the top of run 041 has 40,624 cells, +36.8% over
-29,700, and 47.31% utilization.
+The top's cell count and utilization stay open (``signoff/pending``). The
+cause of most of the global route's hold buffers was found in run 037, where
+every SRAM's clock pin, 25 fF, hung 52 to 68 um of wire from the last buffer
+of its clock chain, and the chains have ended beside the pins since. The top
+of run 043 has 41,232 cells, +38.8% over the 29,700 of its plan (Planned
+size), of which 4,393 are hold cells, and 47.3% utilization. The broadcast's
+repeaters are the larger share.
 
-The thinnest hold is +4.58 ps at FF on the scan input of
-``u_output/pack_word[126]`` in sign-off, where the hold repair of ECO pass 6
-put no buffer (run 041), and +3.6 ps at FF inside ``u_tile_3`` in flat
-timing. Port skew reads 41.2 ps against 44.4 ps.
+The thinnest hold is +1.24 ps at FF on the scan input of
+``u_share_adder/pair_sum[0][26]`` in sign-off, and +1.2 ps at FF in flat
+timing. Port skew reads 39.7 ps at FF (32.4 ps at SS) against 44.4 ps.
+
+Pass 6 of run 043 could not match the cloned clock gate
+``clone_1_u_output/u_gate_pack/u_icg`` and its output net
+``clonenet_1_u_output/pack_clk`` in the extraction it read to its database
+(STA-1648 and STA-1650), so it timed those two nets without their extracted
+wires. Sign-off extracts the final layout itself, so its figures are not
+affected, but the pass's own hold repair saw those registers' clock
+without its wire.
 
 The tile's views carry no OCV derate on their delay arcs (One tile abstract
-for every copy). They enter the top's flow, so they keep that form until the
-top is built again. SRAM timing rests on a typical-only model and the top's
-sign-off times the tiles through their Liberty views, so both are estimates
-where they enter.
+for every copy), and the top of run 043 was built with them. SRAM timing
+rests on a typical-only model and the top's sign-off times the tiles through
+their Liberty views, so both are estimates where they enter.
 
 Tile mutants 16, 102 and 103 survive ``signoff run --release``, where the
 design's own bench alone binds, and the tile still passes there with 93.3%
 of all mutants and 75% of control mutants caught. They and the other
 survivors that no port shows are listed in ``doc/verification.rst``.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit b75193b (tag v1.2), judged by run 044
+(``runs/044-release.rst``). Its ``make signoff`` ran from a clean clone of
+the commit, took every flow stage from the build cache by its inputs' sums
+and finished in 182.9 minutes beside the release runs. Its layouts are the
+tile and the top of run 043. ``signoff run --release`` from the same clone
+read SIGNOFF PASS at both levels, the tile with 28 checks in 34.6 minutes
+and the top with 30 in 100.4 minutes. Its figures are those of the check
+results above but for the tile's mutants (93.3%, control 75%).
+``doc/integration.rst`` gives the results of its hand-off.
 
 Release 1.1
 -----------
@@ -1880,10 +1897,9 @@ SIGNOFF PASS (the tile 28 checks, the top 30), flat timing met setup and
 hold at SS and FF in both modes, and the same two own checks failed on the
 top (40,624 cells, +36.8%, and 47.3%). ``signoff run --release`` from the
 same clone read SIGNOFF PASS at both levels, the tile with 28 checks in 15.7
-minutes and the top with 30 in 47.2 minutes. Its figures are those of the
-check results above but for the tile's mutants (93.3%, control 75%). The
-hand-off views of release 1.1 are built by ``make handoff`` from the same
-clone, and ``doc/integration.rst`` gives their results.
+minutes and the top with 30 in 47.2 minutes, the top with setup +13.6 ps at
+SS and hold +4.58 ps at FF. Releases 1.1 and 1.0 carry the STATUS read fault
+of review row R23.
 
 Release 1.0
 -----------

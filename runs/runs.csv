@@ -51,3 +51,4 @@ run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 043,cva_top,ECO pass 6 plan (trial),-3.7,,2.4,,,,,"eco_routed.tcl with ECO_PLAN_ONLY on pass 4's routed top: 13 repeaters on routed slew (tile_scan_out[21] 707.5 ps, seven wire36* nets), estimated setup -3.7 ps on u_loader/input_data; with the delay-cell step of 5d1bf57, 23 HB4 to HB3, estimated setup +11.4 ps, hold +2.4 ps, no slew violation"
 043,cva_top,ECO pass 6 (GDS),14.7,0.0,1.2,0,0,5729.7,41232,"eco_routed.tcl of 5d1bf57 on pass 5 (151 min, detailed routing 102.9 min, peak 32.8 GB): 14 repeaters on routed slew (tile_scan_out[21] 709.8 ps, seven wire36* nets), output360 to BUFx6f, two port-repeater wires for M4-M7, no delay cell stepped; pass's own timing: setup +14.7 ps (word_count[7]), hold +1.2 ps, no slew violation; cell-count-final +38.8% and utilization 47.3% fail (open); sign-off not yet run"
 043,cva_top,"whole sign-off, flat timing",12.3,0.0,1.2,0,0,5729.7,41232,"signoff run --record on pass 6's top: SIGNOFF PASS (29 checks, record written): setup +12.3 ps SS, hold +1.24 ps FF (pair_sum[0][26] scan input), port skew 39.7 ps at FF (32.4 at SS), power 303.2 mW, IR 1.125%; flat timing passes (setup +15.7 ps SS, hold +1.2 ps FF); cells +38.8% and utilization 47.3% open; hand-off and --release not run"
+044,cva_top,"release 1.2, clean checkout",12.3,0.0,1.2,0,0,5729.7,41232,"release 1.2 (tag v1.2, b75193b): make signoff from a clean clone in 182.9 min beside the release runs, every flow stage taken from the build cache; tile SIGNOFF PASS (28), top SIGNOFF PASS (30, record passes), again with --release (tile 34.6 min, top 100.4 min after a first top run was killed out of memory beside the top's own sign-off); flat timing passes (setup +15.7 ps SS, hold +1.2 ps FF); 13 of 15 steps pass, cell-count-final (+38.8%) and floorplan-check-final (47.3%) fail (open); make handoff 20.3 min: every read-back passes, no port misses with the views or flat at SS, TT, FF in both modes; handoff-check-cases: each read-back fails on its damaged copy"
