@@ -94,9 +94,8 @@ for the flow's `$PYTHON_EXE`), checks that the other tools and the ASAP7
 platform are present and runs `make ci`.
 
 CI (`.ci/run`, which installs what it uses and runs `make ci`) passed with an
-empty HOME on a clean clone of commit 0cb3939, 19 steps in 20.0 minutes,
-while the top's release sign-off run (6 threads) shared the machine. The
-commits after it change only the README, the documents and run records. The checks on the sources, the tile's
+empty HOME on a clean clone of commit 66db726, 19 steps in 19.1 minutes,
+with the machine to itself. The commits after it change only the README. The checks on the sources, the tile's
 flow and the top's synthesis run side by side, and the top is then built
 through its floorplan and grid and held to its floorplan targets and pin
 edges (`floorplan-check-top`).
