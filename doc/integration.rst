@@ -333,9 +333,10 @@ power-up hresetn must end no earlier than 5 clk cycles after rst_n falls.
      - Returns the registers to their reset values, clears DONE and ABORTED,
        drops cfg_irq and the request. An operation that the clk side has
        accepted runs to its end with the configuration it captured, BUSY
-       shows it from the third hclk cycle after the release, and DONE is set
-       at its end. The streams keep running. A transfer in the first hclk
-       cycle after the release completes normally.
+       shows it after the release (from which cycle is given in the
+       interface document, Outcomes), and DONE is set at its end. The
+       streams keep running. A transfer in the first hclk cycle after the
+       release completes normally.
 
 With both asserted, both domains return to their reset state and any
 operation is dropped. The outcome at each step of a transfer between the
